@@ -1,0 +1,592 @@
+==================================
+Glaslyn-PRF design specification
+==================================
+
+1. Design
+=========
+
+Glaslyn-PRF (level ``glaslyn_prf``) is the integer physical register file and
+operand-delivery block of one performance core. The phone SoC carries two of
+them. Each cycle the block accepts up to six micro-ops from the scheduler, four
+ALU ops in slots 0 to 3 and two address ops in slots 4 and 5, with up to twelve
+9-bit source tags between them. Three edges after the issue edge it drives
+their twelve 64-bit operands to the execution lanes, or it returns an op that
+could not be served to the scheduler for replay. The scheduler is never
+stalled.
+
+The 384 physical registers are held in six banks of 64 entries, and bank *k*
+holds exactly the registers that result lane *k* writes. A bank is two copies
+of the ASAP7 macro ``fakeregfile_64x64`` (64 words of 64 bits, one read port
+and one write port). Both copies are written by their lane and read
+independently, which gives the file twelve read ports and six write ports.
+Values that are too young to be read from the file are taken from the bypass
+network, which keeps the last ``HELD_STAGES`` results of each lane with their
+tags. A written scoreboard of 384 bits stops a file value from being delivered
+before its producer's result has been written.
+
+The block is implemented flat on OpenROAD-flow-scripts in ASAP7 at
+933.375 MHz (period 1.0713 ns), with about |est_cells| cells and 12 macros. A
+partition would add abstract views and flat timing work without shortening any
+run, so there is none. What is seen at the ports and registers is specified in
+the Glaslyn-PRF interface specification. This document gives the
+implementation, its floorplan and clocking, and the derivation of its sizes and
+margins.
+
+1.1 Units
+---------
+
+The units are listed below with their first estimates at ``HELD_STAGES`` = 2.
+Every flop and cell count in this table is an estimate that the first
+synthesis replaces.
+
+=================  ===============  ==============================================  =====  ======
+Unit               Module           Function                                        Flops  Cells
+=================  ===============  ==============================================  =====  ======
+Operand predictor  prf_predictor    64 entries, six lookups and six trainings       300    4,000
+Port arbiter       prf_arbiter      issue capture, precompute, grants, addresses    400    6,000
+Read crossbar      prf_read_xbar    twelve ports with write-through to slot         770    6,500
+                                    read registers
+Bypass network     prf_bypass       held results, early tag compare, operand        1,700  13,000
+                                    select, operand registers
+Replay             prf_replay       written scoreboard, outcome, replay port        500    7,000
+Control            prf_control      AHB-Lite slave, registers, counters, crossings  650    5,500
+Register file      prf_bank (x6)    two prf_ram_64x64 wrappers each                 0      12 macros
+=================  ===============  ==============================================  =====  ======
+
+Clock gates, synchronizers and macros are instantiated only through their
+wrappers (``prf_clock_gate``, ``prf_sync`` and ``prf_ram_64x64``), and the
+common constants are in ``prf_pkg``. Pipeline registers, repair buffers and the
+clock tree bring the total from |est_cells| to about 50,000 cells.
+
+1.2 Sizing parameter
+--------------------
+
+``HELD_STAGES`` sets how many results each lane keeps after their data cycle.
+It may be 1, 2 or 3. The planned value is |est_held|, and it is chosen after the
+first synthesis. One step changes six lanes of 64 data bits, a 9-bit tag and a
+valid bit (444 flops) and about 4,000 cells. A smaller value moves more reads
+onto the file ports, so bank conflicts and replays rise. The ID register
+reports the value (interface specification, section 4.2).
+
+2. Operation
+============
+
+2.1 Cycle plan and latency
+--------------------------
+
+Stages are named by the clock edge that ends them, and edge *t* samples the
+issue port. The op's OS cycle is *o* = *t+3*. The work of each stage is listed
+below.
+
+=====  ========  ===================================================================
+Stage  Ends at   Work
+=====  ========  ===================================================================
+IS     *t*       issue inputs arrive 480 ps into the cycle, then tag-equality
+                 matrix, bank decode, read counts and one-read grants into the
+                 request registers
+AR     *t+1*     two-read grants, port sharing, macro read address and enable,
+                 scoreboard read, crossbar selects registered
+RD     *t+2*     macro read, write-through, crossbar into the slot read registers
+                 in the south strip, operand selects decoded from the early tags
+OS     *t+3*     live result, held result or slot read register into the operand
+                 registers, outcome, replay and training decided
+=====  ========  ===================================================================
+
+Operands and replays are driven from registers loaded at edge *t+3*, so the
+latency is three cycles from the issue edge, or four counting the cycle in
+which the op is presented. The limit is five cycles. The spare cycles are not
+spent on a second read stage. With the read address sampled one edge earlier,
+at ``HELD_STAGES`` = 1 a value written two cycles before OS would be on neither
+a held stage nor the file, and its consumer would be replayed as not ready.
+
+A result reaches a dependent operand register in its own data cycle. Its tag
+arrives one cycle ahead, the tag compare sets a registered one-hot select at
+the end of the tag cycle, and in the data cycle only an AND-OR stands between
+the ``res_data`` pin and the operand register.
+
+2.2 File, write-through and bypass coverage
+-------------------------------------------
+
+For a source of an op with OS cycle *o*, let *d* be the data cycle of the
+latest result of its register. The read address is sampled by the macro at
+edge *o*-2, so a result with *d* <= *o*-3 has been written before the read.
+A result with *d* = *o*-2 is written on the read edge itself, and the port
+takes held stage 1 of its lane instead of the macro's word (write-through).
+Held stage *j* serves *d* = *o*-*j*, and *d* = *o* is live on ``res_data``.
+
+The table below gives the source of the operand for each data cycle and each
+``HELD_STAGES`` setting. The youngest match wins, and a held or live match wins
+over a port.
+
+===========  ==========  ==========  =========================  ================  ==========
+HELD_STAGES  *d* = *o*   *o*-1       *o*-2                      *o*-3             <= *o*-4
+===========  ==========  ==========  =========================  ================  ==========
+1            live        held 1      write-through              file              file
+2            live        held 1      held 2 or write-through    file              file
+3            live        held 1      held 2 or write-through    held 3 or file    file
+===========  ==========  ==========  =========================  ================  ==========
+
+Every column has a source at every setting, so the coverage is gap-free for
+1, 2 and 3. The write-through and the file need a port, and live and held
+results do not. A source with no port in its group is therefore served for
+*o*-``HELD_STAGES`` <= *d* <= *o*, a window of two to four cycles. This is the
+only effect of ``HELD_STAGES`` on function. When *d* = *o*-2 is both held and
+written through, the two carry the same value.
+
+The scoreboard agrees with this window. A result with *d* <= *o*-3 sets its
+register's written bit at edge *d*, before the read edge, and a result with
+*d* = *o*-2 is covered by the write-through. A value that is ready is never
+replayed as not ready at any setting. The macro's word after a read and a
+write of one address on one edge is never used, and the project's macro model
+returns a corrupted word there so that a use would show in simulation.
+
+2.3 Port arbitration
+--------------------
+
+The rule is given in the interface specification, section 3.4. Ops with one
+read are served first in slot order, then ops with two reads, and a denied op
+takes no port. Within a bank the first new register takes the copy 0 port and
+the second the copy 1 port, and a granted port serves every source of the
+group that names its register. A reissued op counts every valid source as a
+file read.
+
+The arbiter has one cycle from its request registers to the macro read address
+and enable pins, because the grants shape the replays and so the next
+requests. Most of the decision is moved into IS. Since one-read ops are
+considered before any two-read op and a denial frees nothing, the ports taken
+by one-read ops in a bank are exactly those of the first two distinct
+registers that one-read ops need there, in slot order. A one-read op is
+granted exactly when its register is one of those two. This depends only on
+the issue group, so IS computes it from the tag-equality matrix and the bank of
+each source, together with the port that each such register takes. AR is left
+with the two-read ops, each checked in slot order against the ports that are
+still free in its two banks, which is a ripple over at most six ops. The
+request registers are placed beside the arbiter above the centre of the macro
+rows.
+
+When no bank is asked for more than two distinct registers, every op is
+granted, and the block delivers six ops and twelve operands a cycle.
+
+2.4 Operand predictor
+---------------------
+
+The predictor holds 64 entries of two 2-bit saturating counters (256 flops).
+Six lookups a cycle read it through six 64:1 multiplexers in the ``ren_``
+input cycle, and the predictions are registered at the west edge. Training
+uses the outcome registered at edge *o* and writes at edge *o+1*. The six
+entry indices are compared pairwise so that only the lowest slot's op updates
+an entry. A lookup and a training write of one entry on one edge read the old
+value, which needs no bypass. The rules are in the interface specification,
+section 3.6. The counter array is clock gated at the root by the training
+enable.
+
+2.5 Replay
+----------
+
+Every valid op comes back once, on ``opd_valid`` or ``rpl_valid``, in the
+cycle after its OS edge. An op is replayed when it was denied a port, when a
+source predicted from the bypass found neither a held or live result nor a
+port of its group, or when a source found no held or live result and its file
+value may not be used. The codes and their order are in the interface
+specification, section 3.5. The replay registers are placed under the
+``rpl_`` pins on the north edge.
+
+A reissued op reads every valid source from a port and does not train, so a
+conflict-free reissue is delivered. Not-ready replays come from speculative
+wake-up, when a producer is itself replayed or its result comes late. Fewest
+reads first can starve a two-read op, and forward progress is left to the
+scheduler (integration notes, section 5).
+
+2.6 Written scoreboard
+----------------------
+
+The scoreboard has one bit per register (384 flops, reset to all ones). A bit is
+cleared at the issue edge of a producer that names the register in
+``iss_dst_tag`` with a matching bank, and set at the edge that writes the
+register's result into the file. A clear wins over a set on one edge. The
+twelve source bits are read in AR and registered for OS. The rules, including
+the reuse condition on a register, are in the interface specification,
+section 3.3.
+
+2.7 Control registers and crossings
+-----------------------------------
+
+The control unit is a 32-bit AHB-Lite slave on ``fab_clk`` at the east end of
+the north band. Its registers, access rules and error responses are given in
+the interface specification, section 4. The nine event counters count in the
+core domain and are read through a snapshot.
+
+Every signal that crosses between the two clocks is listed below with its
+method.
+
+=============================  ===========  ====================================================
+Signal                         Direction    Method
+=============================  ===========  ====================================================
+CTRL mode bits                 fab to core  two-flop synchronizer, not cleared by core reset
+CMD and snapshot requests      fab to core  four-phase request, acted on at the rising edge only
+Acknowledges                   core to fab  two-flop synchronizer
+Counter snapshot               core to fab  held still by the handshake, read as qualified data
+``core_rst_n`` pin             pin to fab   two-flop synchronizer, for STATUS and ERROR
+Sticky lane errors             core to fab  two-flop synchronizer
+=============================  ===========  ====================================================
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at
+most 1.0 ns with its hold check removed, because the synchronizer, not the
+clock relation, decides the capture. Because the fabric synchronizes the
+``core_rst_n`` pin itself, it knows that the core is in reset even while
+``core_clk`` is stopped.
+
+2.8 Resets
+----------
+
+Each reset pin is synchronous to its own clock and is registered once before
+it fans out, so every port has one exact first accepting edge. These edges are
+defined in the interface specification, section 3.7. The ASAP7 scan flop has
+no asynchronous reset, so every flop has a synchronous reset or none. Operand,
+held and read data registers have none. Clock gates are enabled while their
+domain is in reset so that the synchronous resets act. The registered core
+reset drives every core flop with a reset through a buffer tree, a full-cycle
+path. The fabric's AHB response registers reload from the bus every cycle and
+need no reset, so they answer with ERROR during a fabric reset.
+
+3. Floorplan
+============
+
+3.1 Size and outline
+--------------------
+
+The outline is derived from the estimated cell area and the macro area, as
+shown below. Utilization is the routed standard-cell area, without fill and
+decap cells, plus the macro area, over the core area.
+
+=====================  ======================  ==========================================
+Quantity               Value                   Derivation
+=====================  ======================  ==========================================
+Standard cells         |est_cells|             estimate
+Cell area              6,720 um2               0.14 um2 per scan-mapped cell (estimate)
+Macro area             2,809 um2               12 macros of 8.36 by 28 um
+Core area needed       19,852 um2              (6,720 + 2,809) / 0.48
+Core                   199.80 by 98.82 um      3,700 sites of 0.054 um, 366 rows of
+                                               0.27 um, 19,744 um2 (48.3%)
+Die                    201.96 by 100.98 um     core plus 1.08 um (four rows) on every
+                                               side, 2:1
+Routed window          46% to 50%              cell area from 6,270 to 7,060 um2
+=====================  ======================  ==========================================
+
+The die is exactly 2:1 with its long edge south. The outline is set from the
+first routed full pass, and it is fixed at RTL freeze (section 9).
+
+3.2 Bands
+---------
+
+The floorplan follows the data flow from the scheduler in the north to the
+execution lanes in the south. It has three bands, listed below with their
+extent in die coordinates.
+
+===========  ================  ====  ==============================================================
+Band         y (um)            Rows  Contents
+===========  ================  ====  ==============================================================
+North        64.80 to 99.90    130   issue capture and request registers beside the arbiter above
+                                     the macro centre, scoreboard, replay registers under the
+                                     ``rpl_`` pins, predictor at the west end, control at the east
+                                     end
+Macro        48.06 to 64.80    62    two rows of six macros, with cell rows at both ends
+South        1.08 to 48.06     174   64 bit slices along the ``res_`` and ``opd_`` pins, and under
+                                     the lower macro row the clock root and the cells that drive
+                                     and receive that row's pins
+===========  ================  ====  ==============================================================
+
+Cells are kept 1.08 um (four rows) from every macro edge so that each macro
+pin has routing access.
+
+3.3 Macro rows
+--------------
+
+Each macro is turned so that its long edge, which carries all its signal pins,
+lies east to west. The placement of the twelve macros is given below in die
+coordinates.
+
+=====  =======================  ===========  =========  ======  ==========================
+Row    Macros                   Orientation  Pins face  y (um)  x of bank *k* (um)
+=====  =======================  ===========  =========  ======  ==========================
+Lower  copy 0 of banks 0 to 5   R90          south      48.06   16.956 + 28 *k*
+Upper  copy 1 of banks 0 to 5   R270         north      56.43   16.956 + 28 *k*
+=====  =======================  ===========  =========  ======  ==========================
+
+Each row is 168 um long and centred on the core to the site grid, so the cell
+rows at its ends are 15.88 and 15.92 um wide, or 14.8 um inside the keep-out.
+They stay above the 14 um below which rows beside a macro get no tap cells.
+The upper row starts on the first placement row above the lower one. The
+macro abstract obstructs M1 to M4 only, so M5 to M7 route over the rows. The
+read data of copy 1 leaves northward and returns south over the rows, and the
+write data of copy 1 crosses them northward. The longest read wire, from a
+copy 1 pin at one end to a slice at the other, is about 210 um.
+
+3.4 South strip
+---------------
+
+The south band is cut into 64 bit slices. Slice *b* holds the pins of bit *b*
+of the six result lanes and the twelve operand slots (18 pins), the twelve slot
+read register bits, the 12:1 crossbar, the twelve write-through multiplexers,
+the held bits of all lanes, the operand select and the twelve operand register
+bits. At ``HELD_STAGES`` = 2 a slice holds 36 flops. The crossbar, the bypass
+and the write data therefore stay local to their bit. The long wires are the
+768 read data bits and the 384 write data bits between the macros and their
+slices.
+
+The 66 tag and valid pins (``res_tag_valid``, ``res_tag`` and ``opd_valid``)
+sit at the centre of the edge, between slices 31 and 32, and take about
+11 um. The tag compare and the select registers are placed behind them. Each
+slice is about 2.9 um wide. The operand selects, 19 one-hot lines for each of
+the twelve sources at ``HELD_STAGES`` = 2 (228 lines), run both ways from the
+centre with a fanout of 64.
+
+3.5 Pins
+--------
+
+Pins are placed on the edges listed below. Each group is spread evenly over
+its span, and the track count is the span divided by the layer pitch
+(0.048 um on M4 and M5) and by the number of pins.
+
+=====  ===================================================  =====  =====  =========  ===============
+Edge   Ports                                                Pins   Layer  Span (um)  Tracks per pin
+=====  ===================================================  =====  =====  =========  ===============
+North  ``iss_``, ``rpl_``, ``core_clk``, ``core_rst_n``     356    M5     197.96     11.6
+South  ``res_``, ``opd_``                                   1,218  M5     197.96     3.4
+West   ``ren_``, ``prd_``                                   60     M4     38.39      13.3
+East   ``ahb_``, ``fab_clk``, ``fab_rst_n``                 96     M4     43.44      9.4
+East   ``scan_``                                            19     M4     25.25      27.7
+=====  ===================================================  =====  =====  =========  ===============
+
+The south edge is the dense one, at one pin per 3.4 M5 tracks, ordered by bit
+as in section 3.4. ``core_clk`` is at the centre of the north edge, with the
+``iss_`` pins across the middle on both sides of it and the ``rpl_`` pins
+toward the west. The ``ren_`` and ``prd_`` pins lie on the upper part of the
+west edge beside the predictor. The ``ahb_`` pins and the fabric clock and
+reset lie on the upper part of the east edge beside the control unit, and the
+scan pins below them.
+
+4. Clock
+========
+
+``core_clk`` enters at the centre of the north edge. The centre of the die
+falls on the macro rows, so the root of the tree is placed in the channel
+between the lower macro row and the south strip, near the operand, held and
+slot read registers that hold most of the gated flops. Branches to the north
+band cross the macro rows on M5 to M7.
+
+Clock gates at the root cut whole register groups from the second stage on:
+each pipeline stage by slot or by lane, each held stage by lane, the predictor
+array and the event counters. Their enables come from flops of the stage
+before, so they are ready early enough for a gate that sits near the root.
+Gating near the root serves the idle power limit, because an idle cycle then
+stops the tree below each gate.
+
+The input capture registers cannot be gated that way, since no flop holds the
+valid of the first transfer after an idle cycle before the edge that must
+capture it. The ``iss_`` capture registers, the early ``res_`` tag registers and
+the ``ren_`` capture registers are therefore gated by leaf gates whose enables
+come straight from their own valid pins (``iss_valid``, ``res_tag_valid`` and
+``ren_valid``). These enables are timed against the input delays
+(section 6.1).
+
+The skew over every ``core_clk`` sink is at most 80 ps at every corner. The
+count includes the flops and the 24 macro clock pins (``rclk`` and ``wclk`` of
+twelve macros), which are balanced with the flops and given no offset.
+Registers on port paths stay within the sign-off window around the mean clock
+arrival, from which the port budgets count. Macro hold is met by delay on the
+data side (section 6.2), never by moving a macro clock.
+
+``fab_clk`` enters on the east edge and drives a small tree for the fabric
+side of the control unit. In shift mode both clocks run at 100 MHz through the
+same trees, and every clock gate passes the clock through its test enable
+(section 7).
+
+5. Power
+========
+
+The power grid uses the layers listed below. Signals stay on M7 and below.
+
+=====  ==========  ============================================================
+Layer  Direction   Use
+=====  ==========  ============================================================
+M1     horizontal  rails along the cell rows
+M2     horizontal  rails along the cell rows, over M1
+M5     vertical    straps over the cells and macros
+M6     horizontal  straps over the cells and macros
+M7     vertical    few wide straps that only bridge M6 to M8
+M8     horizontal  top straps
+M9     vertical    top straps, which are the block's VDD and VSS pins
+=====  ==========  ============================================================
+
+The macros bring their supply on M4 stripes that run across the short edge of
+the unturned macro. Turned R90 or R270, these stripes stand north to south,
+parallel to the M5 straps, so they are joined to the M6 straps that cross
+them by stacked vias.
+
+Each macro is taken as 2.5 mW for IR analysis, 30 mW for the twelve. The
+standard-cell load is taken from the sustained workload's activity. The static
+drop from the M9 pins must be at most 3% on each rail. This 3% is the block's
+own share, and the SoC grid's drop to the pins adds to it (integration notes,
+section 7).
+
+Standard-cell power at idle (clocks running, no traffic) must be at most 15% of
+the power at full load. The root gates of section 4 serve this limit. At idle
+only the tree above the gates, the leaf gates, the ungated valid and control
+flops and the synchronizers toggle.
+
+6. Timing budgets
+=================
+
+6.1 Setup
+---------
+
+The budgets are set at the slow corner (SS, 0.63 V, 100 C). Each starts from
+the 1071.3 ps period and takes off 32 ps of setup uncertainty, 40 ps of skew
+(half the 80 ps window) and about 20 ps of clock derate, which leaves
+979.3 ps between two registers. The external delay of a port path is taken
+from that window. The launch term is 105 ps for a scan flop (SDFHx1 at SS,
+about 100 ps clock to QN at a 20 ps clock transition and 2.9 fF, with the 5%
+data derate) and 240 ps for a macro (218 ps typical with the 10% derate of a
+typical-only view). The capture term is 36 ps of flop setup, 55 ps of derated
+macro setup, or 100 ps for a leaf clock gate (60 ps of enable setup and 40 ps
+by which the gate's clock leads its flops). The budget is what remains for logic
+and wire before the 5% data derate, that is (window - launch - capture) / 1.05.
+
+The budget of every port and macro path is listed below, in picoseconds.
+
+=================================================  ========  ======  ======  =======  ======
+Path                                               External  Window  Launch  Capture  Budget
+=================================================  ========  ======  ======  =======  ======
+Register to register                               none      979.3   105     36       798
+Request registers to macro read address, enable    none      979.3   105     55       780
+Tag registers to macro write address, enable       none      979.3   105     55       780
+Macro read data to slot read register              none      979.3   240     36       670
+Enable register to root clock gate                 none      979.3   105     210      633
+``iss_``, ``core_rst_n`` to their registers        480       499.3   0       36       441
+``iss_valid`` to leaf clock gate                   480       499.3   0       100      380
+``res_tag`` to operand select register             535       444.3   0       36       389
+``res_tag_valid`` to leaf clock gate               535       444.3   0       100      328
+``res_data`` to operand register                   535       444.3   0       36       389
+``res_data`` to macro write data                   535       444.3   0       55       371
+``ren_`` to prediction register                    430       549.3   0       36       489
+``ren_valid`` to leaf clock gate                   430       549.3   0       100      428
+Operand register to ``opd_``                       480       499.3   105     0        376
+Replay register to ``rpl_``                        585       394.3   105     0        276
+Prediction register to ``prd_``                    535       444.3   105     0        323
+``ahb_``, ``fab_rst_n`` to their registers         1000      1408.0  0       36       1307
+Registers to ``ahb_`` outputs                      1000      1408.0  105     0        1241
+=================================================  ========  ======  ======  =======  ======
+
+A root gate sits near the root, so its clock leads its flops by about
+|est_gate_lead| (estimate), and its capture term is that lead plus 60 ps of
+enable setup. The ``fab_clk`` rows start from its 2.5 ns period and take off the
+same 92 ps of uncertainty, skew and derate.
+
+The arbiter path is the tightest logic path. Its 780 ps must carry the
+two-read ripple, port sharing, the address multiplexer and the wire from the
+request registers to the farthest bank, about 100 um. SLVT request registers
+(about 60 ps clock to QN at SS) raise the budget to about 820 ps. The read
+data path carries up to 210 um of wire and the 12:1 AND-OR in 670 ps. The
+``res_data`` path to the macros also carries the hold delay of section 6.2,
+about 100 ps at FF or about 200 ps at SS, within its 371 ps.
+
+6.2 Hold
+--------
+
+Hold is met at SS and FF with 5 ps of uncertainty, and with the minimum port
+delays at 0. At a macro input the data must arrive 120 ps after the mean clock
+(55 ps of derated hold, 5 ps of uncertainty, 40 ps of skew and 20 ps of clock
+derate). A scan flop launches at about 39 ps at FF (41 ps less the 5% early
+derate). A flop input needs 70 ps, since the flop's own hold at FF is at most
+about 5 ps, and a port input reaches its first cell after about 20 ps of
+buffering. The hold delay planned for each group of pins is listed below.
+HB1xp67 gives about 19 ps at FF.
+
+======================================  =====  ========  =======  =========  ============
+Pins                                    Count  Required  Arrival  Shortfall  Hold cells
+======================================  =====  ========  =======  =========  ============
+Macro write address and enable          84     120       39       81         5 each
+Macro read address and enable           84     120       over 39  up to 81   up to 5 each
+Macro write data, per ``res_data`` bit  384    120       20       100        6 each
+Port inputs captured directly           390    70        20       50         up to 3 each
+======================================  =====  ========  =======  =========  ============
+
+The write data is delayed once on the trunk that feeds both copies of a bank.
+The read address pins are reached through the arbiter's logic, which covers
+part of their shortfall. At these counts there are at most about 4,300 hold
+cells, about |est_hold_area| of cell area, against the limit of 8%. The ECO's
+10 ps adds 5 ps to every row.
+
+Data transition is held to 100 ps in the base revision. SLVT cells are used
+only on the paths of section 6.1 with the least margin, within 32% of the
+cells.
+
+7. Test
+=======
+
+Every flop is a scan flop (SDFH, which has only a QN output, so each chain
+inverts at every stage). There are eight core chains on ``core_clk`` and one
+fabric chain on ``fab_clk``, of about |est_chain| flops each in the core.
+Chains are balanced and stitched in placement order. No chain crosses a clock
+domain, and none ends on the first stage of a synchronizer. Every clock gate
+takes ``scan_en`` on its test enable, so that shift clocks every flop. Shift
+runs at 100 MHz on both clocks, and every port then has 40% of the 10 ns
+period. The scan ports exist in the RTL with ``scan_out`` tied low and are
+connected by scan insertion.
+
+8. Hold-and-slew ECO
+====================
+
+The ECO revision raises the hold uncertainty to 10 ps and caps data transition
+at 85 ps. It is a script that runs on the routed base database under these
+conditions:
+
+* The clock tree, the macros and every flop are frozen, and no flop is added.
+* At most 4% of instances (about 2,000 of 50,000) are added, resized or moved.
+* The netlist stays equivalent to the frozen RTL.
+* Setup WNS stays at 0 or better, and the idle power limit still holds.
+
+The exposure is the set of hold endpoints within 5 ps of failing in the base
+revision, the macro input pins of section 6.2 among them, and the nets whose
+transition is above 85 ps. The base flow repairs hold with a margin above its
+own 5 ps of uncertainty, set in the flow settings, and its slew margin is
+chosen from the first full pass, so that this set fits well inside the 4%. The
+48% utilization leaves room to place the added cells next to their pins.
+
+9. RTL freeze
+=============
+
+The RTL is not frozen yet. At freeze ``HELD_STAGES`` is fixed, the outline of
+section 3.1 is fixed and joins the sign-off limits, and coverage is added to
+the checks run on every landing.
+
+10. Open figures
+================
+
+The figures below rest on estimates and are replaced by the run named
+beside each.
+
+.. |est_cells|     replace:: 48,000
+.. |est_held|      replace:: 2
+.. |est_hold_area| replace:: 250 um2 (3.7%)
+.. |est_chain|     replace:: 520
+.. |est_gate_lead| replace:: 150 ps
+
+=============================  ====================  ======================================
+Figure                         Estimate              Replaced by
+=============================  ====================  ======================================
+Standard cells                 |est_cells|           first synthesis
+``HELD_STAGES``                |est_held|            first synthesis, at RTL freeze
+Flops and cells of each unit   section 1.1           first synthesis
+Outline and bands              sections 3.1 to 3.3   first routed full pass
+Hold cell area                 |est_hold_area|       first full pass, hold-buffer area script
+Core chain length              |est_chain|           scan insertion
+Placed timing                  not run yet           flow through placement, at SS
+Root gate clock lead           |est_gate_lead|       clock tree synthesis
+Idle power share               not run yet           sustained workload, idle window
+Static IR drop                 not run yet           first routed full pass
+=============================  ====================  ======================================
+
+Macro timing and power rest on the typical-only view of ``fakeregfile_64x64``,
+so every figure that passes through a macro is an estimate.

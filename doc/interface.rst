@@ -187,14 +187,14 @@ For a source of an op with OS cycle *o*, the value of its register is found
 from the result with the largest data cycle *d* on the register's lane whose
 tag names it, as follows.
 
-==============================  ==================================================
-Data cycle of the latest result Source of the operand
-==============================  ==================================================
-*d* = *o*                       live, from ``res_data`` in cycle *o*
-*o*-HELD_STAGES <= *d* < *o*    held stage *o-d*
-*d* = *o*-2                     write-through into the slot read register (a port is needed)
-*d* <= *o*-3                    the file (a port is needed)
-==============================  ==================================================
+================================  ===========================================================
+Data cycle of the latest result   Source of the operand
+================================  ===========================================================
+*d* = *o*                         live, from ``res_data`` in cycle *o*
+*o*-HELD_STAGES <= *d* < *o*      held stage *o-d*
+*d* = *o*-2                       write-through into the slot read register (a port is needed)
+*d* <= *o*-3                      the file (a port is needed)
+================================  ===========================================================
 
 A live or held match is a bypass hit. The youngest matching result wins, and a
 bypass hit always wins over the file. When *d* = *o*-2 is also held
@@ -204,8 +204,10 @@ value.
 The read address of a port is sampled by the macro at edge *o*-2, which is
 also the write edge of a result with *d* = *o*-2. The macro's read value is
 then not used. A port whose read address equals the write address of its
-bank's lane on that edge takes the value from held stage 1 of that lane in RD
-(write-through).
+bank's lane on that edge, while that lane writes (a valid result of the
+right bank), takes the value from held stage 1 of that lane in RD
+(write-through). At HELD_STAGES 2 and 3 held stage 2 covers the same result
+and wins, so the write-through value reaches an operand only at HELD_STAGES 1.
 
 3.3 Written scoreboard
 ----------------------
@@ -257,7 +259,8 @@ every op is granted.
 
 Fewest reads first can starve a two-read op under a steady stream of one-read
 ops in its bank. Forward progress is the scheduler's duty, for example by
-issuing an op that has been replayed twice with no other op of its bank.
+issuing an op that has been replayed twice in a group where no other op needs
+a file read in a bank that it reads.
 
 3.5 Outcome
 -----------
@@ -283,8 +286,9 @@ For a replayed op ``rpl_valid`` is high and ``rpl_id`` and ``rpl_cause`` are
 set. ``rpl_id`` and ``rpl_cause`` of a slot keep their previous value when
 ``rpl_valid`` is low. IDs are returned as received and need not be unique.
 
-A reissued op should be issued again only after the source that caused a
-"not ready" replay has been seen on ``res_tag``. The block itself does not
+The cause does not name the source that failed. After a "not ready" replay
+the scheduler reissues the op only once the tags of all its sources whose
+producers are pending have been seen on ``res_tag``. The block itself does not
 check this.
 
 3.6 Operand predictor
@@ -330,8 +334,8 @@ sampled at edge *f+1*. A selected transfer whose address phase is sampled
 while the registered fabric reset is active, or that is in its data phase when
 it becomes active, ends with an ERROR response. Otherwise ``ahb_hreadyout`` is
 high during the fabric reset. CTRL returns to its reset value, and the core
-sees the reset values of the mode bits about three core cycles later. A fabric
-reset fires no command.
+sees the reset values of the mode bits two to three core cycles after the
+first fabric edge of the reset. A fabric reset fires no command.
 
 4. Control registers
 ====================
@@ -363,23 +367,23 @@ domain and typically take 4 to 7 fab_clk cycles.
 
 The registers are listed below by byte offset.
 
-======  =========  ======  ============================================================
-Offset  Name       Access  Contents
-======  =========  ======  ============================================================
-0x000   ID         RO      0x4750_0100 + HELD_STAGES
-0x004   CTRL       RW      bit 0 pred_enable (reset 1), bit 1 count_enable (reset 1)
-0x008   CMD        WO      bit 0 clear predictor, bit 1 clear counters; reads 0
-0x00C   STATUS     RO      bit 0 core_reset, bit 1 command busy, bits [13:8] wrong-bank result per lane
-0x010   CNT_ISSUED      RO  valid ops accepted
-0x014   CNT_DELIVERED   RO  ops delivered
-0x018   CNT_DENIED      RO  replays with cause port denied
-0x01C   CNT_BYPASS_MISS RO  replays with cause bypass miss
-0x020   CNT_NOT_READY   RO  replays with cause not ready
-0x024   CNT_OPD_BYPASS  RO  operands of delivered ops taken from a bypass hit
-0x028   CNT_OPD_FILE    RO  operands of delivered ops taken from a port
-0x02C   CNT_GRANTS      RO  macro read ports enabled
-0x030   CNT_PROTOCOL    RO  wrong-bank results plus wrong-bank destinations
-======  =========  ======  ============================================================
+======  ===============  ======  ============================================================================
+Offset  Name             Access  Contents
+======  ===============  ======  ============================================================================
+0x000   ID               RO      0x4750_0100 + HELD_STAGES
+0x004   CTRL             RW      bit 0 pred_enable (reset 1), bit 1 count_enable (reset 1)
+0x008   CMD              WO      bit 0 clear predictor, bit 1 clear counters; reads 0
+0x00C   STATUS           RO      bit 0 core_reset, bit 1 command busy, bits [13:8] wrong-bank result per lane
+0x010   CNT_ISSUED       RO      valid ops accepted
+0x014   CNT_DELIVERED    RO      ops delivered
+0x018   CNT_DENIED       RO      replays with cause port denied
+0x01C   CNT_BYPASS_MISS  RO      replays with cause bypass miss
+0x020   CNT_NOT_READY    RO      replays with cause not ready
+0x024   CNT_OPD_BYPASS   RO      operands of delivered ops taken from a bypass hit
+0x028   CNT_OPD_FILE     RO      operands of delivered ops taken from a port
+0x02C   CNT_GRANTS       RO      macro read ports enabled
+0x030   CNT_PROTOCOL     RO      wrong-bank results plus wrong-bank destinations
+======  ===============  ======  ============================================================================
 
 Unused bits read 0 and writes to them are ignored. The counters are 32 bits
 wide, count in the core domain while CTRL.count_enable is 1, and wrap. Each
@@ -405,10 +409,21 @@ snapshot register, which stays still until the request falls, and
 acknowledges. The read returns the snapshot.
 
 The request of a command or counter read falls when its transfer ends, and a
-new one is raised only after the core's acknowledge has fallen. When a
-transfer ends with ERROR, the request falls too. Neither reset can fire a
-command, because a request is acted on only at its rising edge and the
-request and acknowledge registers reset to 0.
+new one is raised only after the synchronized acknowledge has fallen. A
+counter read or CMD write that finds an earlier request still up waits for it,
+within the same 16-cycle limit. When a transfer ends with ERROR, the request
+falls too, except at a fabric reset. A fabric reset ends the transfer but
+leaves its request up until the acknowledge is seen, because an acknowledge
+still in flight would otherwise complete the next transfer. The request is
+cleared while the fabric sees the core domain in reset, and the acknowledge
+resets with the core domain. The synchronizers of both are never reset, and
+the core's edge register keeps sampling the synchronized request during a
+core reset. So neither reset can fire a command. A request raised during a
+core reset too short for the fabric to see is not acted on, and its transfer
+ends with ERROR after the 16-cycle wait.
+
+A CMD write that a fabric reset cuts may already have taken effect in the
+core domain, although it ends with ERROR. The reset itself fires no command.
 
 5. Resource collisions
 ======================
@@ -432,7 +447,7 @@ A counter read or CMD write with core_clk stopped          ERROR after 16 fab_cl
 A counter read or CMD write with the core in reset         ERROR, without a wait
 A CMD write and an earlier command not yet acknowledged    cannot occur, because a CMD write ends only after its acknowledge
 A core reset during a counter read                         ERROR once the fabric sees the core reset, or the 16-cycle limit
-A fabric reset during a counter read or CMD write          ERROR; the request falls and no command fires
+A fabric reset during a counter read or CMD write          ERROR; the command may already have acted, the reset fires none
 A clear counters command and an increment on one edge      the counter becomes 0
 The order of results on different lanes                    free; lanes are independent
 =========================================================  =============================================================

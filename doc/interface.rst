@@ -347,8 +347,9 @@ Only word transfers (``ahb_hsize`` = 3'b010) to word-aligned addresses are
 supported. A transfer is selected when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high at an edge. IDLE and BUSY transfers get a
 zero-wait OKAY. An ERROR response takes two cycles, the first with
-``ahb_hreadyout`` low, as AHB-Lite requires. The following transfers get ERROR
-and have no effect.
+``ahb_hreadyout`` low, as AHB-Lite requires. The following transfers get
+ERROR. The first three kinds and an ERROR without a wait have no effect, and
+section 4.3 gives the effect of the others.
 
 * a size other than a word, or an unaligned address;
 * an address above 0x030;
@@ -396,34 +397,36 @@ cycles after the data phase.
 4.3 Commands and counter reads
 ------------------------------
 
-A CMD write raises a request that the core domain acts on at the rising edge
-of its synchronized copy, and acknowledges. The write completes with OKAY once
-the acknowledge is seen. Clear predictor sets all counters of the predictor to
-their reset value, and clear counters sets every event counter and the sticky
-lane errors to 0, at one core edge. A CMD write with no bit set completes
-without a handshake.
+A CMD write raises a request. The core domain acts on it while its
+synchronized copy is up and the core's acknowledge is low, and then raises the
+acknowledge, which falls when the request falls. The write completes with OKAY
+once the acknowledge is seen. Clear predictor sets all counters of the
+predictor to their reset value, and clear counters sets every event counter
+and the sticky lane errors to 0, at one core edge. A CMD write with no bit set
+completes after one wait state without a handshake.
 
-A counter read raises a snapshot request. At the rising edge of its
-synchronized copy the core domain copies the addressed counter into a
-snapshot register, which stays still until the request falls, and
-acknowledges. The read returns the snapshot.
+A counter read raises a snapshot request. When the core domain acts on it, it
+copies the addressed counter into a snapshot register, which stays still until
+the request falls, and acknowledges. The read returns the snapshot.
 
-The request of a command or counter read falls when its transfer ends, and a
-new one is raised only after the synchronized acknowledge has fallen. A
-counter read or CMD write that finds an earlier request still up waits for it,
-within the same 16-cycle limit. When a transfer ends with ERROR, the request
-falls too, except at a fabric reset. A fabric reset ends the transfer but
-leaves its request up until the acknowledge is seen, because an acknowledge
-still in flight would otherwise complete the next transfer. The request is
-cleared while the fabric sees the core domain in reset, and the acknowledge
-resets with the core domain. The synchronizers of both are never reset, and
-the core's edge register keeps sampling the synchronized request during a
-core reset. So neither reset can fire a command. A request raised during a
-core reset too short for the fabric to see is not acted on, and its transfer
-ends with ERROR after the 16-cycle wait.
+A request falls once its acknowledge is seen, and a new one is raised only
+with the request low and the synchronized acknowledge low. A counter read or
+CMD write that finds an earlier request or acknowledge still up waits for it,
+within the same 16-cycle limit. A request stays up even after its transfer has
+ended with ERROR, at the wait limit or at a fabric reset, because an
+acknowledge still in flight would otherwise complete the next transfer. The
+request is cleared while the fabric sees the core domain in reset, and the
+acknowledge resets with the core domain. The synchronizers of both are never
+reset.
 
-A CMD write that a fabric reset cuts may already have taken effect in the
-core domain, although it ends with ERROR. The reset itself fires no command.
+Three outcomes follow, and the master must allow for them. A transfer that
+ends with ERROR at the wait limit or at a fabric reset may still take effect,
+when core_clk runs again or before the reset. A core reset in mid-handshake
+can make the core act twice on one request, which changes nothing, because
+every command and snapshot can be repeated. A command or snapshot whose
+transfer ended with ERROR may act with the address or command bits of the next
+transfer of its kind. Neither reset ever raises a request, so neither can
+fire a command.
 
 5. Resource collisions
 ======================
@@ -445,8 +448,8 @@ A set and a clear of one scoreboard bit on one edge        the clear wins
 A counter read and a counter increment on one core edge    the snapshot holds the value before the increment
 A counter read or CMD write with core_clk stopped          ERROR after 16 fab_clk cycles of wait
 A counter read or CMD write with the core in reset         ERROR, without a wait
-A CMD write and an earlier command not yet acknowledged    cannot occur, because a CMD write ends only after its acknowledge
-A core reset during a counter read                         ERROR once the fabric sees the core reset, or the 16-cycle limit
+A CMD write and an earlier command not yet acknowledged    the write waits for it within the 16-cycle limit (section 4.3)
+A core reset during a counter read                         ERROR once the fabric sees the core reset, or OKAY if the core acts again first
 A fabric reset during a counter read or CMD write          ERROR; the command may already have acted, the reset fires none
 A clear counters command and an increment on one edge      the counter becomes 0
 The order of results on different lanes                    free; lanes are independent

@@ -19,7 +19,7 @@ The runs below were measured on the project machine, one run at a time.
 Run                             States     Rules fired  Time
 ==============================  =========  ===========  ========
 message, issue and replay       198        461          < 1 s
-message, handshakes             1,051      2,952        < 1 s
+message, handshakes             1,133      3,149        < 1 s
 pipeline, HELD_STAGES = 1       13,790     3,536,472    19 s
 pipeline, HELD_STAGES = 2       16,058     4,085,328    21 s
 pipeline, HELD_STAGES = 3       18,974     4,791,000    28 s
@@ -102,10 +102,11 @@ RTL in the same way.
 * At HELD_STAGES 2 and 3 the write-through value is never used, because held
   stage 2 covers *d* = *o*-2 and a bypass hit wins. The seeded write-through
   fault is found only at HELD_STAGES = 1.
-* The core's request synchronizer and its edge register keep sampling during
-  core reset, and only the acknowledge resets.
-* The fabric reset ends a transfer but not its request, which falls when its
-  acknowledge is seen.
+* The core acts on a request while it is up and not acknowledged. Its
+  synchronizer keeps sampling during core reset, and only the acknowledge
+  resets.
+* A request falls only when its acknowledge is seen or while the core is seen
+  in reset, so an ERROR at the wait limit or at a fabric reset leaves it up.
 
 5. Limits
 =========
@@ -117,7 +118,11 @@ their outcome is fixed there. The predictor, the counters, the AHB decode and
 the mode-bit crossings are not modelled. Forward progress is checked as a
 bounded-replay invariant under the scheduler's duty, not as liveness under
 fairness. The handshake model treats each synchronizer as one stage and has no
-counter value, so a snapshot is checked only for being taken once.
+counter value, so a snapshot is checked only for being taken. The core domain
+settles between two fabric edges, so an acknowledge that rises and falls
+within one fabric cycle is never seen by the model's fabric. The RTL's
+synchronizers can catch such a pulse, and the stale acknowledge of C5 was
+found by a stress bench of the control unit, not by this model.
 
 6. Counterexamples
 ==================
@@ -143,11 +148,18 @@ leaves it up for good. The interface specification, section 4.3, now says so.
 **C3. A request raised during a short core reset is lost.** core_rst_n is low
 for one or two core cycles, too short for the fabric to see. A CMD write
 starts, the core's edge register samples the rising request while in reset
-and does not act, and no acknowledge comes. The write ends with ERROR after 16
-fab_clk cycles and has no effect. This is the outcome that the interface
-specification gives for a core reset during a transfer. Resetting the edge
-register instead would act twice on a request already acted on before the
-reset.
+and does not act, and no acknowledge comes. Resetting the edge register
+instead would act twice on a request already acted on before the reset. The
+core now acts on the level of an unacknowledged request, so the request is
+acted on once the short reset ends. A request acted on before a core reset may
+be acted on again after it, which every command and snapshot allows.
+
+**C5. A stale acknowledge after a stopped core_clk.** core_clk stops after the
+core's synchronizer has taken a request. The transfer ends with ERROR at the
+wait limit and its request falls. When core_clk starts again the core acts and
+acknowledges, and that acknowledge completes the next counter read, which
+returns the wrong counter with OKAY. The request now stays up after an ERROR
+at the wait limit too, until its acknowledge is seen.
 
 **C4 (seeded). Write-through removed at HELD_STAGES = 1.** A producer's tag in
 cycle *c* and a consumer issued in cycle *c*\ +1 with its source from the file
@@ -169,8 +181,11 @@ C2   As C1, then a CMD write = 1 (clear predictor) in the address phase at edge 
      training moved a counter off 1. Expect the write to wait for its own acknowledge and the
      predictor to read back its reset predictions, never an OKAY without the clear.
 C3   Drive core_rst_n low for exactly one core_clk cycle while a counter read starts in the same
-     fab_clk cycle. Expect ERROR (immediate if STATUS.core_reset was seen, else after 16 wait
-     cycles), then a counter read at the next transfer with OKAY.
+     fab_clk cycle. Expect OKAY, or ERROR if STATUS.core_reset was seen, then a counter read at
+     the next transfer with OKAY and the right counter.
+C5   Start a counter read of CNT_NOT_READY and stop core_clk two core cycles later. Expect ERROR
+     after 16 wait cycles. Start core_clk, then at once read CNT_ISSUED. Expect OKAY with the
+     value of CNT_ISSUED.
 C4   HELD_STAGES = 1. Cycle 0: res_tag_valid[0] with tag 0x005, and issue slot 0 with source
      tag 0x005, iss_src_bypass 0. Cycle 1: res_data of lane 0. Expect opd_valid[0] in cycle 4
      with the result value, and no replay.

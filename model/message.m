@@ -50,7 +50,6 @@ var
   core_reset   : boolean;
   core_running : boolean;
   request_sync : boolean;
-  request_last : boolean;
   ack          : boolean;
 
   -- observation of the transfer in progress
@@ -83,7 +82,6 @@ begin
   core_reset := false;
   core_running := true;
   request_sync := false;
-  request_last := false;
   ack := false;
 
   acted := 0;
@@ -179,14 +177,14 @@ end;
 -- Core domain
 -- -----------------------------------------------------------------------------
 
--- The synchronizer and the edge register keep sampling in reset. The
--- acknowledge resets to 0.
+-- The synchronizer keeps sampling in reset. The acknowledge resets to 0, and
+-- a request is acted on while it is up and not acknowledged.
 function core_edge_changes() : boolean;
 begin
   return core_running &
-         (request_sync != request | request_last != request_sync |
+         (request_sync != request |
           core_reset != !core_pin |
-          (!core_reset & request_sync & !request_last) |
+          (!core_reset & request_sync & !ack) |
           (!request_sync & ack) | (core_reset & ack));
 end;
 
@@ -196,14 +194,14 @@ rule "core edge"
 begin
   if core_reset then
     ack := false;
-  elsif request_sync & !request_last then
-    assert acted = 0 "one request acted on twice";
-    acted := acted + 1;
+  elsif request_sync & !ack then
+    if acted < 2 then
+      acted := acted + 1;
+    endif;
     ack := true;
   elsif !request_sync then
     ack := false;
   endif;
-  request_last := request_sync;
   request_sync := request;
   core_reset := !core_pin;
 end;
@@ -256,14 +254,12 @@ end;
 procedure finish(error_response : boolean);
 begin
   if error_response then
-    assert acted = 0 | core_hit | fabric_reset "ERROR response but the command took effect";
+    assert acted = 0 | core_hit | stopped_hit | fabric_reset "ERROR response but the command took effect";
     assert core_hit | stopped_hit | fabric_reset | wait_count < WAIT_LIMIT
       "wait limit reached with the core running";
   else
-    assert acted = 1 "OKAY response without exactly one action";
-  endif;
-  if !fabric_reset then
-    request := false;
+    assert acted >= 1 "OKAY response without an action";
+    assert acted = 1 | core_hit "one request acted on twice without a core reset";
   endif;
   transfer := IDLE;
   undefine wait_count;
@@ -329,8 +325,8 @@ end;
 -- Properties
 -- -----------------------------------------------------------------------------
 
-invariant "request outside a transfer only after a fabric reset"
-  transfer = IDLE -> (!request | isundefined(wait_count));
+invariant "an idle fabric keeps no wait count"
+  transfer = IDLE -> isundefined(wait_count);
 
 
 liveness "every op is eventually done"

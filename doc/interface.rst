@@ -33,7 +33,10 @@ Slots 0 to 3 carry ALU ops and slots 4 and 5 address ops. Result lane *k*
 (0 to 5) belongs to op slot *k*.
 
 A register tag is 9 bits. Tag bits [8:6] give the bank and bits [5:0] the
-entry. Bank *k* holds exactly the registers that result lane *k* writes.
+entry. Bank *k* holds exactly the registers that result lane *k* writes. A tag
+whose bank field is 6 or 7 names no register. A source with such a tag never
+hits the bypass and its file value is never used, and as a result or a
+destination it counts as wrong-bank.
 
 2. Ports
 ========
@@ -318,15 +321,18 @@ Training runs whatever the value of CTRL.pred_enable.
 Each reset pin is registered once in its own domain. The exact edges are
 given below.
 
-**Core reset.** Let edge *r* be the first core_clk edge at which core_rst_n is
-sampled high after being low. Issue, result and lookup inputs sampled at edge
-*r+1* and later are accepted, and those sampled at any edge up to *r* are
-ignored. From the second edge after core_rst_n is first sampled low until
-ops issued after the release come out, ``opd_valid``, ``rpl_valid`` and
-``prd_valid`` are low. Ops in flight are dropped without replay. The predictor,
+**Core reset.** Let edge *a* be the first core_clk edge at which core_rst_n
+is sampled low, and edge *r* the first at which it is sampled high again.
+Issue, result and lookup inputs sampled at edges *a* to *r* are dropped, and
+those sampled at edge *r+1* and later are accepted. ``opd_valid``,
+``rpl_valid`` and ``prd_valid`` are cleared at edge *a+1*, so they are low
+from cycle *a+2* until ops issued after the release come out. In cycle *a+1*
+they may still show ops issued before edge *a*. Ops in flight are dropped
+without replay. The predictor,
 the held results, the scoreboard, the sticky errors and the event counters
 return to their reset values. The macros are not written. The mode bits seen
-by the core are not disturbed by a core reset.
+by the core are not disturbed by a core reset. ``rpl_cause`` resets to 0.
+``rpl_id`` and ``opd_data`` have no reset and are unknown until first loaded.
 
 **Fabric reset.** Let edge *f* be the first fab_clk edge at which fab_rst_n is
 sampled high after being low. The first address phase accepted is the one
@@ -392,7 +398,9 @@ adds the number of its events in a cycle (up to 6 or 12). The sticky lane
 error bits are set by a wrong-bank result on their lane and cleared by the
 clear counters command and by core reset. A CTRL write reaches the core
 through two-register synchronizers, so its effect starts two to three core
-cycles after the data phase.
+cycles after the data phase. Each event reaches its counter a fixed number of
+cycles after it happens, and the delays differ between counters, so one
+snapshot can count an op as issued before it counts its outcome.
 
 4.3 Commands and counter reads
 ------------------------------

@@ -38,6 +38,7 @@ holds it low for its first cycles.
 
 import argparse
 import os
+import re
 import random
 import sys
 
@@ -691,18 +692,32 @@ def write_case(path, name, description, lines, held_stages, command):
             handle.write(format_line(inputs, outputs) + "\n")
 
 
+def design_held_stages():
+    """HELD_STAGES as the RTL package sets it."""
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "prf_pkg.sv")
+    with open(package) as handle:
+        found = re.search(r"parameter int HELD_STAGES\s*=\s*(\d+);", handle.read())
+    if not found:
+        raise SystemExit(f"HELD_STAGES not found in {package}")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the glaslyn_prf test cases.")
-    parser.add_argument("--held-stages", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--held-stages", type=int, choices=(1, 2, 3),
+                        help="default: the value in rtl/prf_pkg.sv")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     arguments = parser.parse_args()
+    design = design_held_stages()
+    if arguments.held_stages is None:
+        arguments.held_stages = design
 
     command = "python3 model/gen_cases.py"
-    if arguments.held_stages != 2:
+    if arguments.held_stages != design:
         command += f" --held-stages {arguments.held_stages}"
     os.makedirs(arguments.out, exist_ok=True)
-    suffix = "" if arguments.held_stages == 2 else f"_h{arguments.held_stages}"
+    suffix = "" if arguments.held_stages == design else f"_h{arguments.held_stages}"
 
     for name, builder in CASES:
         lines, model, steady = builder(arguments.held_stages)

@@ -9,7 +9,7 @@ package prf_pkg;
   // -----------------------------------------------------------------------------
 
   // Result stages held per lane, 1 to 3
-  parameter int HELD_STAGES = 2;
+  parameter int HELD_STAGES = 1;
 
   // -----------------------------------------------------------------------------
   // Sizes

@@ -51,7 +51,15 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases/conflicts.hex",
+      "tests/cases/core_reset.hex",
+      "tests/cases/producer_two_ahead.hex",
+      "tests/cases/random.hex",
+      "tests/cases/reissue_bypass_miss.hex",
+      "tests/cases/replayed_producer.hex",
+      "tests/cases/training.hex",
+      "tests/cases/workload.hex",
+      "tests/cases/wrong_bank.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -59,12 +67,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=replay",
       "+test=edges",
       "+test=core_reset",
       "+test=fab_reset",
       "+test=ahb",
-      "+test=cases"
+      "+test=cases +cases=tests/cases/conflicts.hex,tests/cases/core_reset.hex,tests/cases/producer_two_ahead.hex,tests/cases/random.hex,tests/cases/reissue_bypass_miss.hex,tests/cases/replayed_producer.hex,tests/cases/training.hex,tests/cases/workload.hex,tests/cases/wrong_bank.hex"
     ]
   },
   "spec": "doc/interface.rst",

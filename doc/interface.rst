@@ -331,8 +331,9 @@ they may still show ops issued before edge *a*. Ops in flight are dropped
 without replay. The predictor,
 the held results, the scoreboard, the sticky errors and the event counters
 return to their reset values. The macros are not written. The mode bits seen
-by the core are not disturbed by a core reset. ``rpl_cause`` resets to 0.
-``rpl_id`` and ``opd_data`` have no reset and are unknown until first loaded.
+by the core are not disturbed by a core reset. ``rpl_id``,
+``rpl_cause`` and ``opd_data`` have no reset. They keep their value through a
+core reset and are unknown until first loaded.
 
 **Fabric reset.** Let edge *f* be the first fab_clk edge at which fab_rst_n is
 sampled high after being low. The first address phase accepted is the one

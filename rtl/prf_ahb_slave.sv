@@ -188,6 +188,7 @@ module prf_ahb_slave (
   // -----------------------------------------------------------------------------
 
   logic        read_now;
+  logic        ctrl_write;
   logic        capture;
   logic        read_enable;
   logic        read_clock;
@@ -204,7 +205,12 @@ module prf_ahb_slave (
     if (is_id) begin
       register_value = ID_VALUE;
     end
-    if (is_ctrl) begin
+    // A CTRL read right after a CTRL write sees the data of that write, which
+    // is in its data phase while the read is in its address phase
+    if (is_ctrl & ctrl_write) begin
+      register_value = {30'd0, ahb_hwdata[1:0]};
+    end
+    else if (is_ctrl) begin
       register_value = {30'd0, count_enable, pred_enable};
     end
     if (is_status) begin
@@ -238,8 +244,6 @@ module prf_ahb_slave (
   // -----------------------------------------------------------------------------
   // CTRL
   // -----------------------------------------------------------------------------
-
-  logic ctrl_write;
 
   always_ff @(posedge clock) begin
     ctrl_write <= (state == STATE_IDLE) & selected & ~access_error & ahb_hwrite & is_ctrl;

@@ -249,8 +249,8 @@ module prf_replay
       replay_not_ready[i] = replay[i] & select_granted[i] & ~source_miss[2*i] & ~source_miss[2*i+1];
       cause[2*i +: 2]     = replay_denied[i] ? CAUSE_DENIED
                           : (replay_miss[i] ? CAUSE_BYPASS_MISS : CAUSE_NOT_READY);
-      operand_load[2*i]   = deliver[i] & select_source_valid[2*i];
-      operand_load[2*i+1] = deliver[i] & select_source_valid[2*i+1];
+      operand_load[2*i]   = deliver[i] & select_source_valid[2*i] & ~reset;
+      operand_load[2*i+1] = deliver[i] & select_source_valid[2*i+1] & ~reset;
       train[i]            = select_valid[i] & ~select_reissue[i];
     end
   end
@@ -273,10 +273,10 @@ module prf_replay
     logic replay_clock;
     logic train_clock;
 
-    // rpl_cause is reset so that no control output is unknown after reset
+    // The replay registers keep their value through a core reset
     prf_clock_gate u_replay_gate (
       .clock       (clock),
-      .enable      (reset | replay[k]),
+      .enable      (replay[k] & ~reset),
       .test_enable (test_enable),
       .gated_clock (replay_clock)
     );
@@ -285,11 +285,8 @@ module prf_replay
     logic [1:0]              cause_q;
 
     always_ff @(posedge replay_clock) begin
-      id_q <= select_id[k*ID_WIDTH +: ID_WIDTH];
-      if (reset)
-        cause_q <= 2'b00;
-      else
-        cause_q <= cause[2*k +: 2];
+      id_q    <= select_id[k*ID_WIDTH +: ID_WIDTH];
+      cause_q <= cause[2*k +: 2];
     end
 
     assign rpl_id[k*ID_WIDTH +: ID_WIDTH] = id_q;

@@ -321,8 +321,11 @@ Training runs whatever the value of CTRL.pred_enable.
 Each reset pin is registered once in its own domain. The exact edges are
 given below.
 
-**Core reset.** Let edge *a* be the first core_clk edge at which core_rst_n
-is sampled low, and edge *r* the first at which it is sampled high again.
+**Core reset.** core_rst_n must stay low for at least four fab_clk cycles
+(10 ns), so that the fabric side always sees a core reset. A shorter pulse
+resets the core domain, but a counter read or CMD write in progress may then
+complete with another transfer's acknowledge, and its outcome is undefined.
+Let edge *a* be the first core_clk edge at which core_rst_n is sampled low, and edge *r* the first at which it is sampled high again.
 Issue, result and lookup inputs sampled at edges *a* to *r* are dropped, and
 those sampled at edge *r+1* and later are accepted. ``opd_valid``,
 ``rpl_valid`` and ``prd_valid`` are cleared at edge *a+1*, so they are low

@@ -152,7 +152,12 @@ and does not act, and no acknowledge comes. Resetting the edge register
 instead would act twice on a request already acted on before the reset. The
 core now acts on the level of an unacknowledged request, so the request is
 acted on once the short reset ends. A request acted on before a core reset may
-be acted on again after it, which every command and snapshot allows.
+be acted on again after it, which every command and snapshot allows. The
+testbench then showed that the second acknowledge of such a pair can complete
+the next transfer, when the reset is too short for the fabric to see it. The
+interface specification therefore requires core_rst_n to stay low for at least
+four fab_clk cycles, which lets the fabric clear its request before the core
+leaves reset.
 
 **C5. A stale acknowledge after a stopped core_clk.** core_clk stops after the
 core's synchronizer has taken a request. The transfer ends with ERROR at the

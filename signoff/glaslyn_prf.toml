@@ -53,3 +53,20 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+# Each register below sits behind a clock gate whose enable is the same
+# condition, so its empty else arm is reached only with the gate held open by
+# scan_en, which is 0 in every functional run
+[[coverage.exclude]]
+module = "prf_ahb_slave"
+text   = ["else if (read_now) begin"]
+reason = "the read data clock is gated by reset | read_now | capture, so the empty else arm needs scan_en"
+
+[[coverage.exclude]]
+module = "prf_event_counters"
+text   = ["else if (count_enable) begin", "if (snapshot_load) begin"]
+reason = "the counter and snapshot clocks are gated by the same enables, so the empty else arms need scan_en"

@@ -1,0 +1,99 @@
+# -----------------------------------------------------------------------------
+# config.mk: OpenROAD flow settings for glaslyn_prf on ASAP7
+# -----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = glaslyn_prf
+export DESIGN_NICKNAME = glaslyn_prf
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES     ?= $(PROJECT_DIR)/rtl/prf_pkg.sv \
+                            $(filter-out %/prf_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE           = $(PROJECT_DIR)/constraints/glaslyn_prf_func.sdc
+export GLASLYN_SDC_FILE   = $(SDC_FILE)
+
+# Map at the slow corner. RVT comes first, so flops, ties and clock buffers are RVT.
+# SLVT is kept out of synthesis (flow.mk) and only reaches critical cells through repair.
+export CORNER                 = WC
+export ASAP7_USE_VT           = RVT LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1071.3
+
+# The stock adder map gives slow ripple chains at this period
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+
+# Register file macros (typical view only)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# 2:1 die. The core is sized for 48% at routing from the first placement (HELD_STAGES = 2):
+# 7,780 um2 of scanned cells, 15% for repair, the tree and hold, and 2,809 um2 of macros.
+export DIE_AREA  = 0 0 222.966 111.483
+export CORE_AREA = 1.998 1.080 220.968 110.430
+
+# Pins are placed with the floorplan, so global placement sees them from the start
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Rows stop 1.08 um from a macro. The side channels are 25 um wide, well over the 14 um
+# below which a row gets no tap.
+export MACRO_PLACE_HALO   = 1.08 1.08
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# improve_placement left 48 cells on taps and 2,636 off their sites here (DPL-0033),
+# so detailed placement stops after legalization
+export ENABLE_DPO            = 0
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the built tree, so the SDC is read again before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

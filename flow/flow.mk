@@ -1,0 +1,144 @@
+# -----------------------------------------------------------------------------
+# flow.mk: flow stages, redone when their inputs change
+# -----------------------------------------------------------------------------
+
+# Each stage keeps a key: the hash of the previous stage's key, of its own input
+# files, of its own sections of config.mk and of the settings given here. A stage
+# runs only when its key changes, so an edit reruns the stage that reads it and
+# every later one, whatever the dates.
+
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_VARIANT ?= base
+HELD_STAGES  ?=
+
+FLOW_WORK  := $(abspath $(FLOW_BUILD))
+FLOW_KEYS  := $(FLOW_WORK)/keys/$(FLOW_VARIANT)
+FLOW_RUNS  := $(FLOW_WORK)/results/asap7/glaslyn_prf/$(FLOW_VARIANT)
+
+# -----------------------------------------------------------------------------
+# Cell lists
+# -----------------------------------------------------------------------------
+
+# Given on the command line, because the platform's config overwrites DONT_USE_CELLS.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN. SLVT is kept out of synthesis
+# and left to timing repair. The RTL's own ICGx1 instances stay, since a dont-use
+# cell is only kept from being chosen.
+DONT_USE_BASE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_SYNTH := $(DONT_USE_BASE) *_ASAP7_75t_SL
+DONT_USE_PNR   := $(DONT_USE_BASE)
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+FLOW_RTL ?= rtl/prf_pkg.sv $(filter-out rtl/prf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# A trial value of HELD_STAGES is given to synthesis through a run-time copy of the package
+ifneq ($(HELD_STAGES),)
+FLOW_PACKAGE := $(FLOW_WORK)/objects/held_stages_$(HELD_STAGES)/prf_pkg.sv
+FLOW_SOURCES  = $(FLOW_PACKAGE) $(abspath $(filter-out rtl/prf_pkg.sv,$(FLOW_RTL)))
+else
+FLOW_SOURCES  = $(abspath $(FLOW_RTL))
+endif
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(FLOW_WORK) \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(FLOW_THREADS) \
+         VERILOG_FILES="$(FLOW_SOURCES)"
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc
+FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS       = flow/cts_pre.tcl flow/cts.tcl
+ROUTE_INPUTS     =
+FINAL_INPUTS     = flow/final.tcl
+
+SYNTH_SETTINGS   = $(DONT_USE_SYNTH) $(HELD_STAGES)
+PNR_SETTINGS     = $(DONT_USE_PNR)
+
+comma := ,
+
+# Sections of config.mk by their ruled titles, the part above the first having none
+config_sections = awk 'BEGIN { split("$(1)", wanted, ",") } \
+  previous ~ /^\# -+$$/ && /^\# [A-Z]/ { section = substr($$0, 3) } \
+  { previous = $$0; for (i in wanted) if (section == wanted[i]) print }' flow/config.mk
+
+# $(1) stage, $(2) previous stage, $(3) input files, $(4) config sections,
+# $(5) settings, $(6) ORFS steps, $(7) cell list
+define flow_stage
+	@mkdir -p $(FLOW_KEYS)
+	@key=$$( { cat $(if $(2),$(FLOW_KEYS)/$(2).key,/dev/null); \
+	           $(if $(strip $(3)),sha256sum $(3) | cut -c1-64;) \
+	           $(call config_sections,$(4)); echo "$(5)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FLOW_KEYS)/$(1).key ] && [ "$$(cat $(FLOW_KEYS)/$(1).key)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(FLOW_KEYS)/$(1).key; \
+	  start=$$(date +%s); \
+	  $(ORFS) DONT_USE_CELLS="$(7)" $(6) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_KEYS)/$(1).time; \
+	  echo $$key > $(FLOW_KEYS)/$(1).key; \
+	fi
+endef
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route final
+
+synth: $(FLOW_PACKAGE)
+	$(call flow_stage,synth,,$(SYNTH_INPUTS),$(comma)Synthesis,$(SYNTH_SETTINGS),do-yosys-canonicalize do-yosys do-1_synth,$(DONT_USE_SYNTH))
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),Corners$(comma)Floorplan,$(PNR_SETTINGS),do-floorplan,$(DONT_USE_PNR))
+
+place: floorplan
+	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),Placement,$(PNR_SETTINGS),do-place,$(DONT_USE_PNR))
+
+cts: place
+	$(call flow_stage,cts,place,$(CTS_INPUTS),Clock tree,$(PNR_SETTINGS),do-cts,$(DONT_USE_PNR))
+
+route: cts
+	$(call flow_stage,route,cts,$(ROUTE_INPUTS),Routing,$(PNR_SETTINGS),do-route,$(DONT_USE_PNR))
+
+final: route
+	$(call flow_stage,final,route,$(FINAL_INPUTS),Finishing,$(PNR_SETTINGS),do-finish,$(DONT_USE_PNR))
+
+$(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
+	@mkdir -p $(dir $@)
+	sed -E 's/(parameter int HELD_STAGES *= *)[0-9]+/\1$*/' $< > $@
+	@grep -q "HELD_STAGES = $*;" $@ || { echo "HELD_STAGES not found in $<"; rm -f $@; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Reports and checks
+# -----------------------------------------------------------------------------
+
+.PHONY: synth-sizes place-report check-floorplan
+
+# First synthesis at each accepted HELD_STAGES, one variant each
+synth-sizes:
+	@for stages in 1 2 3; do \
+	  $(MAKE) --no-print-directory synth HELD_STAGES=$$stages FLOW_VARIANT=held$$stages || exit 1; \
+	done
+	@printf "%-12s %10s %14s\n" HELD_STAGES cells "area (um2)"
+	@for stages in 1 2 3; do \
+	  stat=$(FLOW_WORK)/reports/asap7/glaslyn_prf/held$$stages/synth_stat.txt; \
+	  cells=$$(awk '/cells$$/ && !done {print $$1; done=1}' $$stat); \
+	  area=$$(awk '/Chip area/ {print $$NF}' $$stat | tail -1); \
+	  printf "%-12s %10s %14s\n" $$stages $$cells $$area; \
+	done
+
+place-report: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_report run
+
+check-floorplan: place
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOW_RUNS)/3_place.odb --config flow/config.mk

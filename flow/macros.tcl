@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# macros.tcl: register file macro rows
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set row   [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+
+# -----------------------------------------------------------------------------
+# Banks and copies by query
+# -----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {gen_bank\\?\[([0-9]+)\\?\].*u_copy([01])} $name -> bank copy]} {
+    utl::error FLW 2 "macro $name is not a bank copy"
+  }
+  dict set macros $bank $copy $inst
+}
+if {[dict size $macros] != 6} {
+  utl::error FLW 3 "found [dict size $macros] banks, expected 6"
+}
+
+# -----------------------------------------------------------------------------
+# Rows
+# -----------------------------------------------------------------------------
+
+# Turned, a macro is 28 um wide and 8.36 um high. The six banks stand side by side from
+# west to east, centred in x. The lower row (copy 0, R90) has its pins facing south, the upper row
+# (copy 1, R270) facing north, one placement row above it.
+set master       [[dict get $macros 0 0] getMaster]
+set macro_width  [$master getHeight]
+set macro_height [$master getWidth]
+set macro_rows   [expr {int(ceil(double($macro_height) / $row_height))}]
+
+# South band of 195 rows (52.7 um) for the bit slices, north band 40 um,
+# so the die centre falls on the lower macro row
+set south_rows 195
+
+# Banks are a whole number of sites apart (28.026 um), which leaves 26 nm between neighbours
+set pitch [expr {int(ceil(double($macro_width) / $site_width)) * $site_width}]
+set span  [expr {5 * $pitch + $macro_width}]
+set x0    [expr {([$core xMin] + [$core xMax] - $span) / 2}]
+set x0    [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+set y0    [expr {[$core yMin] + $south_rows * $row_height}]
+set y1    [expr {$y0 + $macro_rows * $row_height}]
+
+for {set bank 0} {$bank < 6} {incr bank} {
+  set x [expr {$x0 + $bank * $pitch}]
+  foreach {copy y orientation} [list 0 $y0 R90 1 $y1 R270] {
+    set inst [dict get $macros $bank $copy]
+    place_macro -macro_name [$inst getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -343,7 +343,7 @@ sampled high after being low. The first address phase accepted is the one
 sampled at edge *f+1*. A selected transfer whose address phase is sampled
 while the registered fabric reset is active, or that is in its data phase when
 it becomes active, ends with an ERROR response. Otherwise ``ahb_hreadyout`` is
-high during the fabric reset. CTRL returns to its reset value, and the core
+high during the fabric reset, from its third fab_clk edge on. CTRL returns to its reset value, and the core
 sees the reset values of the mode bits two to three core cycles after the
 first fabric edge of the reset. A fabric reset fires no command.
 

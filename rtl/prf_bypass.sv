@@ -234,13 +234,16 @@ module prf_bypass
 
     always_ff @(posedge select_clock)
       for (int s = 0; s < 2; s++) begin
-        choice_q[s] <= choose[2*k+s];
-        file_q[s]   <= ~hit[2*k+s];
-        hit_q[s]    <= hit[2*k+s];
+        for (int lane = 0; lane < LANES; lane++)
+          choice_q[s][lane] <= choose[2*k+s][lane];
+        file_q[s] <= ~hit[2*k+s];
+        hit_q[s]  <= hit[2*k+s];
       end
 
     for (genvar s = 0; s < 2; s++) begin : gen_source
-      assign select_q[2*k+s] = choice_q[s];
+      for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+        assign select_q[2*k+s][lane] = choice_q[s][lane];
+      end
     end
 
     assign select_file_q[2*k +: 2] = file_q;

@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# own_checks.mk: the project's own checks beside signoff
+# ------------------------------------------------------------------------------
+
+OWN_CHECKS_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base
+OWN_CHECKS_WORK    ?= build/own_checks
+
+.PHONY: own-checks scan-sim four-state physical-checks idle-power test-own-checks
+
+# Every check runs, so that each writes or clears its own pending row
+own-checks:
+	@status=0; \
+	for target in scan-sim four-state physical-checks idle-power; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py --netlist $(OWN_CHECKS_RESULTS)/6_final.v \
+	  --work $(OWN_CHECKS_WORK)/scan
+
+four-state:
+	bash scripts/four_state_sim.sh design.json $(OWN_CHECKS_WORK)/four_state
+
+physical-checks:
+	python3 scripts/physical_checks.py --odb $(OWN_CHECKS_RESULTS)/6_final.odb \
+	  --sdc $(OWN_CHECKS_RESULTS)/6_final.sdc --spef $(OWN_CHECKS_RESULTS)/6_final.spef \
+	  --work $(OWN_CHECKS_WORK)/physical --threads 4
+
+idle-power:
+	python3 scripts/idle_power.py --netlist $(OWN_CHECKS_RESULTS)/6_final.v \
+	  --odb $(OWN_CHECKS_RESULTS)/6_final.odb --sdc $(OWN_CHECKS_RESULTS)/6_final.sdc \
+	  --spef $(OWN_CHECKS_RESULTS)/6_final.spef --work $(OWN_CHECKS_WORK)/idle_power
+
+test-own-checks:
+	bash tests/test_own_checks.sh

@@ -36,8 +36,8 @@ the test or run that covers it. Testbench runs are those of
      - New input ``iss_reissue``. A reissued op reads every valid source
        through a port unless it hits the bypass, and it does not train
        (IS 3.4, 3.6).
-     - ``+test=replay`` (planned), and forward progress in
-       ``model/message.m`` (planned)
+     - ``+test=replay``, and forward progress in
+       ``model/message.m``
    * - O2
      - A producer is denied at OS. Its consumer, woken speculatively and issued
        one cycle later with the source predicted from the file, is granted,
@@ -48,7 +48,7 @@ the test or run that covers it. Testbench runs are those of
        scoreboard cleared at the producer's issue and set at its file write.
        A source with no held or live result whose register was not written
        before the read edge replays the op as not ready (IS 3.3, 3.5).
-     - ``+test=replay`` (planned), and the data property in
+     - ``+test=replay``, and the data property in
        ``model/pipeline.m``
    * - O3
      - With every clock gate enabled from a flop, the first ``iss_``,
@@ -59,8 +59,9 @@ the test or run that covers it. Testbench runs are those of
      - The capture registers get leaf clock gates enabled from their own valid
        pins, timed against the input delays. Root gating starts at the second
        stage (DS 4).
-     - ``+test=edges`` (planned), and idle power in ``+test=workload``
-       (planned)
+     - ``+test=edges``, and idle power from the windows of
+       ``+test=workload`` by ``scripts/idle_power.py`` (not yet run on a
+       routed design)
    * - O4
      - At ``HELD_STAGES`` = 1, a value whose data cycle is two cycles before
        OS is written on the read address edge, and the one held stage covers
@@ -70,8 +71,8 @@ the test or run that covers it. Testbench runs are those of
      - A 2:1 write-through multiplexer on each port takes held stage 1 when
        the read address equals the lane's write address on that edge
        (IS 3.2, DS 2.2).
-     - ``+test=replay`` (planned), ``tests/test_held_stages.sh`` at 1, 2
-       and 3 (planned), and ``model/pipeline.m`` at each setting
+     - ``+test=replay``, ``tests/test_held_stages.sh`` at 1, 2
+       and 3, and ``model/pipeline.m`` at each setting
    * - E1
      - With an asynchronous core reset behind a two-flop synchronizer, the
        block leaves reset one or two edges after the scheduler. An op or
@@ -81,7 +82,7 @@ the test or run that covers it. Testbench runs are those of
      - ``core_rst_n`` is synchronous to ``core_clk``, released with the
        scheduler, timed under the issue budget and registered once. The first
        accepting edge is specified exactly (IS 3.7).
-     - ``+test=core_reset`` (planned)
+     - ``+test=core_reset``
    * - E2
      - During a reset of the fabric side alone, an AHB write completes with
        OKAY and is lost. After a release through a synchronizer, the first
@@ -90,7 +91,7 @@ the test or run that covers it. Testbench runs are those of
      - ``fab_rst_n`` is synchronous to ``fab_clk`` under the AHB budget. A
        selected transfer during the reset gets ERROR from response registers
        that need no reset (IS 3.7).
-     - ``+test=fab_reset`` (planned)
+     - ``+test=fab_reset``
    * - E3
      - A fabric reset clears a toggle-synchronized command and so fires a
        counter or predictor clear in mid-traffic, and a core reset fires one
@@ -100,7 +101,7 @@ the test or run that covers it. Testbench runs are those of
      - Commands are four-phase requests acted on at the rising edge only. The
        mode synchronizers are not cleared by the core reset. A CMD write
        while the core is in reset gets ERROR (IS 3.7, 4.3).
-     - ``+test=core_reset`` and ``+test=fab_reset`` (planned)
+     - ``+test=core_reset`` and ``+test=fab_reset``
    * - E4
      - A counter read with ``core_clk`` stopped and the core in reset waits
        for an acknowledge that never comes, and AHB-Lite has no time-out, so
@@ -109,7 +110,7 @@ the test or run that covers it. Testbench runs are those of
      - The fabric synchronizes the ``core_rst_n`` pin itself for STATUS and
        the ERROR decision, and a wait of 16 ``fab_clk`` cycles ends with
        ERROR (IS 4.1).
-     - ``+test=ahb`` (planned)
+     - ``+test=ahb``
    * - E5
      - A result on lane 4 carrying a bank 2 tag matches a bank 2 source live
        and hides the correct held value, so two ops in a row see different
@@ -117,7 +118,7 @@ the test or run that covers it. Testbench runs are those of
      - Moderate
      - Every tag match is qualified by bank. A wrong-bank result is dropped
        everywhere, sets a sticky lane error and is counted (IS 3.2, 4.2).
-     - ``+test=edges`` (planned)
+     - ``+test=edges``
    * - B1
      - Macro clock pins placed 50 ps ahead of the mean, with flops up to
        40 ps behind it, put 90 ps between a macro and a flop that it talks to,
@@ -126,8 +127,8 @@ the test or run that covers it. Testbench runs are those of
      - The macro clock pins are balanced with the flops, and skew is counted
        over every ``core_clk`` sink. The root moves south of the macro rows,
        because the die centre falls on a macro (DS 4).
-     - Clock-skew script over all ``core_clk`` sinks at every corner after
-       the tree (planned)
+     - ``scripts/physical_checks.py`` over all ``core_clk`` sinks at every
+       corner after the tree (written, not yet run on a built tree)
    * - B2
      - The one-cycle arbiter was given 860 ps, but with the 5% data derate,
        40 ps of skew, the clock derate, the 50 ps macro clock offset and about
@@ -137,8 +138,8 @@ the test or run that covers it. Testbench runs are those of
        two-read ripple is left in AR, and the request registers sit beside
        the arbiter. The budgets are restated with skew and derates (DS 2.3,
        6.1).
-     - Placed timing of the request-to-macro-address path at SS, flow
-       through placement
+     - Placed timing of the request-to-macro-address path at SS, run R03
+       (-3.8 ps with ideal clocks)
    * - B3
      - Write address and enable come straight from flops, about 55 ps after
        the clock, against 55 ps of derated macro hold plus uncertainty and
@@ -147,8 +148,8 @@ the test or run that covers it. Testbench runs are those of
      - Moderate
      - Hold delay is budgeted on the macro address and enable pins, and these
        pins are part of the ECO's exposure (DS 6.2, 8).
-     - FF hold at the macro pins (planned), and the hold-buffer area
-       script (planned)
+     - FF hold at the macro pins in the first full pass (planned), and
+       the hold-buffer area in ``scripts/physical_checks.py``
 
 2. Checks found sound
 =====================
@@ -164,7 +165,7 @@ The checks below found no fault, and are covered as listed.
    * - Bypass and file coverage at ``HELD_STAGES`` = 2, back-to-back results
        on one lane, two sources naming one register, the arbitration rule, and
        the three-cycle latency
-     - ``+test=random`` and ``+test=workload`` (planned)
+     - ``+test=random`` and ``+test=workload``
    * - Die and core size at 48%, pin density of the south edge, width of the
        macro rows, and the arithmetic of the port budgets
      - DS 3 and 6.1, recomputed from the slow-corner library

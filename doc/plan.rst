@@ -62,9 +62,10 @@ clock tree bring the total from |est_cells| to about 50,000 cells.
 --------------------
 
 ``HELD_STAGES`` sets how many results each lane keeps after their data cycle.
-It may be 1, 2 or 3. The planned value is |est_held|, and it is chosen after the
-first synthesis. One step changes six lanes of 64 data bits, a 9-bit tag and a
-valid bit (444 flops) and about 4,000 cells. A smaller value moves more reads
+It may be 1, 2 or 3. The plan had 2, and the first synthesis set it to
+|est_held|, the value nearest 48,000 cells. One step changes six lanes of 64
+data bits, a 9-bit tag and a valid bit (about 450 flops) and about 5,600 cells
+(run R01). A smaller value moves more reads
 onto the file ports, so bank conflicts and replays rise. The ID register
 reports the value (interface specification, section 4.2).
 
@@ -567,26 +568,31 @@ the checks run on every landing.
 The figures below rest on estimates and are replaced by the run named
 beside each.
 
-.. |est_cells|     replace:: 48,000
-.. |est_held|      replace:: 2
+.. |est_cells|     replace:: 47,844 (run R01)
+.. |est_held|      replace:: 1 (run R01)
 .. |est_hold_area| replace:: 250 um2 (3.7%)
-.. |est_chain|     replace:: 520
+.. |est_chain|     replace:: 548 to 549 (run R03)
 .. |est_gate_lead| replace:: 150 ps
 
-=============================  ====================  ======================================
-Figure                         Estimate              Replaced by
-=============================  ====================  ======================================
-Standard cells                 |est_cells|           first synthesis
-``HELD_STAGES``                |est_held|            first synthesis, at RTL freeze
-Flops and cells of each unit   section 1.1           first synthesis
-Outline and bands              sections 3.1 to 3.3   first routed full pass
-Hold cell area                 |est_hold_area|       first full pass, hold-buffer area script
-Core chain length              |est_chain|           scan insertion
-Placed timing                  not run yet           flow through placement, at SS
-Root gate clock lead           |est_gate_lead|       clock tree synthesis
-Idle power share               not run yet           sustained workload, idle window
-Static IR drop                 not run yet           first routed full pass
-=============================  ====================  ======================================
+=============================  =======================  ======================================
+Figure                         Value                    Source
+=============================  =======================  ======================================
+Standard cells                 |est_cells|              first synthesis, measured
+``HELD_STAGES``                |est_held|               first synthesis, nearest 48,000 cells
+Flops and cells of each unit   section 1.1 (estimate)   first synthesis
+Outline and bands              sections 3.1 to 3.3      first routed full pass (open)
+Hold cell area                 |est_hold_area|          first full pass (estimate, open)
+Core chain length              |est_chain|              scan stitching, measured
+Placed timing                  WNS -3.8 ps (run R03)    placement at SS, ideal clocks
+Root gate clock lead           |est_gate_lead|          clock tree synthesis (estimate, open)
+Idle power share               not run yet              sustained workload, idle window
+Static IR drop                 not run yet              first routed full pass
+=============================  =======================  ======================================
+
+The first synthesis gave 48,222 cells at ``HELD_STAGES`` 1, 53,562 at 2 and
+59,424 at 3, so 1 was chosen. At 1 the write-through mux carries the result
+two cycles ahead of its consumer, and the held stage the result one cycle
+ahead.
 
 Macro timing and power rest on the typical-only view of ``fakeregfile_64x64``,
 so every figure that passes through a macro is an estimate.

@@ -1,0 +1,18 @@
+==================
+Glaslyn-PRF runs
+==================
+
+Each run of the flow that decided something is listed below, newest last.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps of
+setup uncertainty, and hold at the fast corner, from the flow's own reports.
+Area is standard-cell area without fill or taps. A dash means the stage was
+not reached. Each run has a record of its own in this folder.
+
+====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================
+Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC    Cells        Area (um2)
+====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================
+R01   first synthesis, sizes      synthesis    --        --         --        --        --     see record   see record
+R02   trial, HELD_STAGES 2        placement    -57.4     -4,559     -6.1      --        --     61,360       7,776
+R03   HELD_STAGES 1               placement    -66.6     -4,095     -5.7      --        --     54,964       6,892
+R03   pins moved, setup repair    placement    -3.8      -14.5      -4.7      --        --     54,591       6,855
+====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================

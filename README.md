@@ -1,0 +1,78 @@
+# Glaslyn-PRF
+
+Glaslyn-PRF (level `glaslyn_prf`) is the integer physical register file and
+operand-delivery block of one performance core, in ASAP7 at 933.375 MHz. Each
+cycle it takes up to six issued micro-ops with twelve 9-bit source tags and,
+three cycles after the issue edge, delivers their twelve 64-bit operands to
+the execution lanes or returns the op to the scheduler for replay. The 384
+registers sit in six banks of two 64x64 1R1W macros (12 `fakeregfile_64x64`),
+with an arbiter for the twelve read ports, a bypass network that holds the
+last result of every lane (HELD_STAGES = 1), a written scoreboard, an operand
+predictor and an AHB-Lite control port on its own 400 MHz clock.
+
+![Layout](runs/layout.png)
+
+**Status: not signed off.** The RTL, testbench, models, constraints and the
+flow through placement are in place and pass their checks. The clock tree,
+routing and a whole sign-off run are in progress, so most layout targets
+below are still open. Figures come from commit of this README and name their
+run (records in `runs/`).
+
+## Targets
+
+The targets of the statement of work are compared below with the latest
+measured figure. "Open" means not yet measured on a routed design.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6.000, 12.000 | signoff function run (bench) |
+| Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench |
+| Cells at first synthesis | about 48,000 | 47,844 (HELD_STAGES 1) | R01 |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -3.8 ps placed, ideal clocks | R03 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | open | |
+| Maximum data transition | 100 ps | open | |
+| Core clock skew, all sinks | 80 ps | open | |
+| SLVT cells | at most 32% | 0.6% placed | R03 |
+| Idle standard-cell power | at most 15% of full load | open | |
+| Hold buffers | under 8% of cell area | open | |
+| Static IR drop per rail | 3% | open | |
+| Routed utilization | 46 to 50% | 40.6% placed (outline being resized) | R03 |
+| Coverage of lines and branches | 90% | 100% and 97.8% | signoff function run |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff function run |
+
+There is one level, flat, so the block's own timing is its flat timing.
+
+## Use
+
+The project needs these installed tools: `signoff` 1.6d (the project's
+sign-off command), OpenROAD-flow-scripts with the ASAP7 platform in
+`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: project tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the reference model's unit tests and the testbench at HELD_STAGES 1, 2 and 3 |
+| `make model` | the Murphi models of the replay protocol, the handshakes and the pipeline (outside CI) |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
+| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
+| `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
+
+`build/` may be a link to a cache folder; a clean checkout builds every
+result from committed files.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | design specification (`plan.rst`), interface specification, review table, model checking, integration notes |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking testbench |
+| `model/` | the Python reference model, the case generator and the Murphi models |
+| `tests/` | project tests, generated cases (`tests/cases/`) and the macro model |
+| `constraints/` | SDC for the modes func and shift |
+| `flow/` | ORFS settings and hook scripts |
+| `scripts/` | the project's own checks beside sign-off |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `runs/` | the table of runs and a record of each |

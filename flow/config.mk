@@ -46,10 +46,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# 2:1 die. The core is sized for 48% at routing from the first placement (HELD_STAGES = 2):
-# 7,780 um2 of scanned cells, 15% for repair, the tree and hold, and 2,809 um2 of macros.
-export DIE_AREA  = 0 0 222.966 111.483
-export CORE_AREA = 1.998 1.080 220.968 110.430
+# 2:1 die. The core is sized for 48% at routing from the placement at HELD_STAGES = 1:
+# 6,920 um2 of scanned cells with taps, 10% for the tree and hold repair, and 2,809 um2
+# of macros, over 3,866 sites by 386 rows (208.764 x 104.220 um).
+export DIE_AREA  = 0 0 212.760 106.380
+export CORE_AREA = 1.998 1.080 210.762 105.300
 
 # Pins are placed with the floorplan, so global placement sees them from the start
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl

@@ -1,67 +1,227 @@
 # -----------------------------------------------------------------------------
-# cts.tcl: macro clocks, port budgets and timing repair on the built tree
+# cts.tcl: macro clocks, branch balancing and repair on the built tree
 # -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set root  [$block findNet core_clk]
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Clock net helpers
+# -----------------------------------------------------------------------------
+
+proc ::clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc ::sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc ::is_clock_sink {iterm} {
+  return [expr {[$iterm isInputSignal] && ([$iterm isClocked] ||
+                [[[$iterm getInst] getMaster] getName] eq "fakeregfile_64x64")}]
+}
+
+# Nets reached from the root through buffers alone
+proc ::ungated_clock_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A placed clock buffer between a net and some of its loads
+proc ::add_clock_buffer {master input loads name x y} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+}
 
 # -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
 
-# Each macro clock pin joins the leaf net of the nearest flop clocked from the same
-# root through buffers alone, never through a clock gate, so the macros are clocked
-# with the registers around them
-proc ::buffered_from {net root} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[$net getName] eq [$root getName]} {
-      return 1
+# A macro clock pin loads 25 fF, as much as 50 flops, so each macro gets its own
+# buffer at its pins. The buffer taps an inner net of the register tree that
+# arrives 100 ps or more before the mean register, so that balancing below only
+# adds delay ahead of it. Of those, the tap with the least wire and padding is
+# taken, counting 1 ps for each micron.
+estimate_parasitics -placement
+set registers [get_pins -hierarchical * -filter "is_register_clock==1"]
+set mean 0.0
+foreach pin $registers {
+  set mean [expr {$mean + [get_property $pin arrival_max_rise] / [llength $registers]}]
+}
+set tap_latest [expr {$mean - 100.0}]
+
+set taps {}
+foreach net [ungated_clock_nets $root] {
+  set driver [clock_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set arrival [get_property [sta_pin $driver] arrival_max_rise]
+  if {$arrival > $tap_latest} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    incr sinks [is_clock_sink $iterm]
+  }
+  if {$sinks == 0} {
+    lappend taps [list $net $arrival {*}[[$driver getInst] getLocation]]
+  }
+}
+
+set macros [dict create]
+foreach entry $::macro_clock_pins {
+  set iterm [lindex $entry 0]
+  dict lappend macros [$iterm getInst] $iterm
+}
+dict for {macro pins} $macros {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival tx ty
+    set cost [expr {(abs($tx - $x) + abs($ty - $y)) / $dbu + $tap_latest - $arrival}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best      $net
+      set best_cost $cost
     }
-    set driver NULL
+  }
+  if {$best eq ""} {
+    utl::error FLW 31 "no clock tap for [$macro getName]"
+  }
+  add_clock_buffer BUFx16f_ASAP7_75t_R $best $pins [$macro getName]_clock_buffer $x $y
+}
+utl::info FLW 32 "[dict size $macros] macro clock buffers"
+
+# -----------------------------------------------------------------------------
+# Branch balancing
+# -----------------------------------------------------------------------------
+
+# The tree builder takes clock gates for macros, builds each gated subtree on its
+# own and balances them against the free branches only on average. Each branch
+# is therefore brought to the latest one here, with delay buffers ahead of its
+# clock gate, or of its leaf buffer where the branch is free.
+proc ::clock_branches {root} {
+  set branches [dict create]
+  set queue    [list [list $root ""]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net gate
+    set queue  [lrange $queue 1 end]
+    set driver [clock_driver $net]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output $gate]
+        }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL" && $gate eq ""} {
+          lappend queue [list $output $iterm]
+        }
+      } elseif {[is_clock_sink $iterm]} {
+        if {$gate ne ""} {
+          dict lappend branches $gate [sta_pin $iterm]
+        } elseif {$driver ne "NULL"} {
+          dict lappend branches [[$driver getInst] findITerm A] [sta_pin $iterm]
+        }
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
   }
-  return 0
+  return $branches
 }
 
-proc ::leaf_net_near {x y root} {
-  set best ""
-  set best_distance 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
+# The target is the latest branch before any delay is added. A delay buffer
+# adds about 22 ps at the slow corner, so each pass adds a little less than the
+# deficit and the next pass tops it up. A large leaf buffer is driven by BUFx4,
+# because a BUFx2 would slow its input edge.
+set delay_cell      BUFx2_ASAP7_75t_R
+set leaf_delay_cell BUFx4_ASAP7_75t_R
+set delay_step      26.0
+set tolerance       8.0
+set delay_count     0
+set target          ""
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set latency [dict create]
+  dict for {key sinks} [clock_branches $root] {
+    set total 0.0
+    foreach pin $sinks {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
     }
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [$clock getName] eq [$root getName] || ![buffered_from $clock $root]} {
-      continue
-    }
-    lassign [$inst getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $clock
-      set best_distance $distance
-    }
+    dict set latency $key [expr {$total / [llength $sinks]}]
   }
-  return $best
-}
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $latency]]
+  }
 
-foreach entry $::macro_clock_pins {
-  lassign $entry iterm root
-  set box [[$iterm getInst] getBBox]
-  set net [leaf_net_near [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $root]
-  if {$net eq ""} {
-    utl::error FLW 31 "no ungated leaf net for [[$iterm getInst] getName]"
+  set inserted 0
+  dict for {key value} $latency {
+    set deficit [expr {$target - $value}]
+    if {$deficit <= $tolerance} {
+      continue
+    }
+    lassign [[$key getInst] getLocation] x y
+    set cell $delay_cell
+    if {[regexp {^BUFx(1[26]|24)} [[[$key getInst] getMaster] getName]]} {
+      set cell $leaf_delay_cell
+    }
+    for {set i 0} {$i < max(1, int($deficit / $delay_step))} {incr i} {
+      incr delay_count
+      add_clock_buffer $cell [$key getNet] [list $key] clock_delay_$delay_count $x $y
+      incr inserted
+    }
   }
-  $iterm connect $net
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $latency]] - [tcl::mathfunc::min {*}[dict values $latency]]}]
+  utl::info FLW 35 "balancing pass $pass: [dict size $latency] branches over [format %.1f $spread] ps, $inserted buffers added"
+  if {$inserted == 0} {
+    break
+  }
 }
+utl::info FLW 33 "$delay_count clock delay buffers"
+global_connect
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -15,4 +15,7 @@ R01   first synthesis, sizes      synthesis    --        --         --        --
 R02   trial, HELD_STAGES 2        placement    -57.4     -4,559     -6.1      --        --     61,360       7,776
 R03   HELD_STAGES 1               placement    -66.6     -4,095     -5.7      --        --     54,964       6,892
 R03   pins moved, setup repair    placement    -3.8      -14.5      -4.7      --        --     54,591       6,855
+R04   outline for 48%             placement    -1.1      -3.8       -4.6      --        --     54,369       6,864
+R05   trial tree and routing      global route -46.0     -46.0      -42.7     0         --     61,713       see record
+R06   clock tree study            study        --        --         --        --        --     --           --
 ====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================

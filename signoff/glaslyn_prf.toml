@@ -9,10 +9,14 @@ design  = "design.json"
 # Built files
 # ------------------------------------------------------------------------------
 
+# The flow variant to judge: base by default, another with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/glaslyn_prf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/glaslyn_prf/base/6_final.odb"
-gds   = "build/flow/results/asap7/glaslyn_prf/base/6_final.gds"
+synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/glaslyn_prf/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/glaslyn_prf/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -34,7 +34,7 @@ cases:
 # Function checks on the RTL, the flow through global placement, the early
 # sign-off run on the placed database and the floorplan and scan check
 ci: test
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	bash tests/test_check_floorplan.sh

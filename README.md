@@ -25,7 +25,7 @@ measured figure. "Open" means not yet measured on a routed design.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6.000, 12.000 | signoff function run (bench) |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6.000, 12.000 | function run |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench |
 | Cells at first synthesis | about 48,000 | 47,844 (HELD_STAGES 1) | R01 |
 | Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -3.8 ps placed, ideal clocks | R03 |
@@ -37,8 +37,14 @@ measured figure. "Open" means not yet measured on a routed design.
 | Hold buffers | under 8% of cell area | open | |
 | Static IR drop per rail | 3% | open | |
 | Routed utilization | 46 to 50% | 40.6% placed (outline being resized) | R03 |
-| Coverage of lines and branches | 90% | 100% and 97.8% | signoff function run |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff function run |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | function run |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function run |
+
+The function run is `signoff run signoff/glaslyn_prf.toml --only
+lock,design,bench,mutants,coverage` at commit 58bb4ba (SIGNOFF PARTIAL, all
+five checks passed). Its one surviving mutant inverts the reset value of the
+clear-counters pulse register, which clears counters and lane errors that the
+same reset has just cleared, so no port can show it.
 
 There is one level, flat, so the block's own timing is its flat timing.
 
@@ -51,7 +57,7 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: project tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: project tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make test` | the reference model's unit tests and the testbench at HELD_STAGES 1, 2 and 3 |
 | `make model` | the Murphi models of the replay protocol, the handshakes and the pipeline (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |

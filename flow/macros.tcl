@@ -44,13 +44,34 @@ set macro_rows   [expr {int(ceil(double($macro_height) / $row_height))}]
 # so the die centre falls on the lower macro row
 set south_rows 195
 
-# Banks are a whole number of sites apart (28.026 um), which leaves 26 nm between neighbours
-set pitch [expr {int(ceil(double($macro_width) / $site_width)) * $site_width}]
+# The turned macros' pins lie on M4 along their south or north edge, and the router reaches
+# them only from M5 tracks above. Banks are therefore a whole number of sites and of M5
+# tracks apart (28.080 um, 0.432 um being the least common step), and each macro is then
+# moved east by less than one track so that its pins fall on the M5 tracks. Placed on
+# sites alone, 11 of the 12 macros had every pin off the tracks, and detailed routing
+# could not reach them (DRT-0255).
+set track_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set track_x     [$track_grid getGridX]
+set track_first [lindex $track_x 0]
+set track_pitch [expr {[lindex $track_x 1] - $track_first}]
+for {set common $track_pitch} {$common % $site_width != 0} {incr common $track_pitch} {}
+set pitch [expr {int(ceil(double($macro_width) / $common)) * $common}]
 set span  [expr {5 * $pitch + $macro_width}]
 set x0    [expr {([$core xMin] + [$core xMax] - $span) / 2}]
 set x0    [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
 set y0    [expr {[$core yMin] + $south_rows * $row_height}]
 set y1    [expr {$y0 + $macro_rows * $row_height}]
+
+proc ::track_shift {inst first pitch} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      return [expr {(($first - $centre) % $pitch + $pitch) % $pitch}]
+    }
+  }
+  return 0
+}
 
 for {set bank 0} {$bank < 6} {incr bank} {
   set x [expr {$x0 + $bank * $pitch}]
@@ -59,6 +80,15 @@ for {set bank 0} {$bank < 6} {incr bank} {
     place_macro -macro_name [$inst getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -orientation $orientation -exact
+    set shift [track_shift $inst $track_first $track_pitch]
+    if {$shift != 0} {
+      $inst setPlacementStatus PLACED
+      lassign [$inst getLocation] placed_x placed_y
+      $inst setLocation [expr {$placed_x + $shift}] $placed_y
+    }
+    if {[track_shift $inst $track_first $track_pitch] != 0} {
+      utl::error FLW 4 "[$inst getName]: pins still off the M5 tracks"
+    }
     $inst setPlacementStatus FIRM
   }
 }

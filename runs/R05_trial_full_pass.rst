@@ -66,5 +66,26 @@ Findings
 * Utilization after the tree and repair is about 43%, below the band, as
   R04 expected.
 
-Detailed routing was run after global routing; its result is in the runs
-table.
+Detailed routing
+----------------
+
+Detailed routing started after global routing and reported 27 unroutable
+nets in its first iteration, all at the south and north edges of the macro
+rows, where the macro pins are:
+
+::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net gen_bank\[1\].u_bank.u_copy0.read_data\[25\] in worker of routeBox ( 79800 51870 ) ( 83790 55860 ).
+      Completing 30% with 9639 violations.
+      Completing 40% with 9639 violations.
+
+A check of every macro signal pin against the M5 track grid (origin 0.012,
+pitch 0.048 um) found all 206 pins of 11 of the 12 macros off the tracks.
+The turned macros' pins lie on M4 along their south or north edge and can be
+reached only from M5 above, and the macros had been placed on the site grid
+alone (28.026 um apart), which puts their pins on the tracks for one bank in
+twelve. The run was stopped there, since its result could not be routed.
+``flow/macros.tcl`` now spaces the banks by a whole number of sites and of M5
+tracks (28.080 um) and moves each macro east by less than a track until its
+pins lie on the tracks; the same check then finds all 206 pins of every
+macro on a track. This change has not been through detailed routing yet.

@@ -49,4 +49,9 @@ Skew counts all 4,414 sinks, with the 24 macro pins. These are estimates from
 placement parasitics without repair. Clock-pin slew at TT is still 84 ps on
 7 free flops on one leaf net (limit 60 ps), and the gates' clock pins now
 arrive about 130 ps ahead of their flops, which the enable paths lose. The
-new scripts are being run on R04's placement.
+new scripts were then run on R04's placement through the tree and setup
+repair. The tree built, but setup repair had not converged after 2,890
+iterations (WNS -47.2 ps at ``u_arbiter.gen_slot[4].bypass_q[0]``, an issue
+input path, whose capture flop now sits later than the mean arrival that
+the port budget counts from) when the run was stopped for the macro fix of
+R05, which changes the floorplan. Skew was not measured on that run.

@@ -17,5 +17,6 @@ R03   HELD_STAGES 1               placement    -66.6     -4,095     -5.7      --
 R03   pins moved, setup repair    placement    -3.8      -14.5      -4.7      --        --     54,591       6,855
 R04   outline for 48%             placement    -1.1      -3.8       -4.6      --        --     54,369       6,864
 R05   trial tree and routing      global route -46.0     -46.0      -42.7     0         --     61,713       see record
+R05   (same) detailed routing     stopped      --        --         --        --        9,639  --           --
 R06   clock tree study            study        --        --         --        --        --     --           --
 ====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================

@@ -12,11 +12,19 @@ predictor and an AHB-Lite control port on its own 400 MHz clock.
 
 ![Layout](runs/layout.png)
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the
-flow through placement are in place and pass their checks. The clock tree,
-routing and a whole sign-off run are in progress, so most layout targets
-below are still open. Figures come from commit of this README and name their
-run (records in `runs/`).
+*Run R05 after global routing (first pass, outline of R03): cell rails and pins
+(M1, blue), the two macro rows with their pins (M4, red) and the M8 and M9
+supply straps. Drawn by `scripts/layout_picture.py`.*
+
+**Status: not signed off.** The specification, reference model, Murphi
+models, RTL, testbench, constraints and the flow through placement are in
+place and pass their checks, and the function checks of the sign-off command
+pass. The first pass through the clock tree and routing (run R05) found the
+tree 280 ps wide, the macro pins off the routing tracks and the macro
+write-data pins short of hold; the tree (R06) and the macro placement are
+fixed in the scripts, and the next pass is being placed. No routed database,
+GDS or whole sign-off run exists yet, so the layout targets below are open,
+and the RTL is not frozen. Figures name their run; records are in `runs/`.
 
 ## Targets
 

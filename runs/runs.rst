@@ -19,5 +19,5 @@ R04   outline for 48%             placement    -1.1      -3.8       -4.6      --
 R05   trial tree and routing      global route -46.0     -46.0      -42.7     0         --     61,713       see record
 R05   (same) detailed routing     stopped      --        --         --        --        9,639  --           --
 R06   clock tree study            study        --        --         --        --        --     --           --
-R07   second pass                 in progress  --        --         --        --        --     --           --
+R07   macro tracks, free scan_en  placement    -660.4    -214,173   -8.4      --        --     54,612       6,923
 ====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================

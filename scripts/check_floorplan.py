@@ -315,9 +315,10 @@ def check_macros(data, settings, report):
         report.check(macro["orient"] == wanted[copy], f"{label} turned {wanted[copy]} (pins face "
                      f"{'south' if copy == 0 else 'north'})", macro["orient"])
         report.check(macro["status"] in ("FIRM", "LOCKED", "COVER"), f"{label} fixed", macro["status"])
+        # In x a macro follows the M5 tracks of its pins rather than the sites
         on_grid = all(value % grid == 0 for value in box)
-        on_sites = (box[0] - core[0]) % site_width == 0 and (box[1] - core[1]) % row_height == 0
-        report.check(on_grid and on_sites, f"{label} on the manufacturing grid and placement sites",
+        on_rows = (box[1] - core[1]) % row_height == 0
+        report.check(on_grid and on_rows, f"{label} on the manufacturing grid and placement rows",
                      f"({box[0] / dbu:.3f}, {box[1] / dbu:.3f})")
         inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
         report.check(inside, f"{label} inside the core")
@@ -327,18 +328,20 @@ def check_macros(data, settings, report):
         upper = [by_bank[(bank, 1)]["box"] for bank in range(BANKS)]
         order = all(lower[b][0] < lower[b + 1][0] and upper[b][0] < upper[b + 1][0] for b in range(BANKS - 1))
         report.check(order, "banks 0 to 5 from west to east")
-        aligned = all(lower[b][0] == upper[b][0] for b in range(BANKS))
+        aligned = all(abs(lower[b][0] - upper[b][0]) < site_width for b in range(BANKS))
         stacked = all(lower[b][3] <= upper[b][1] and upper[b][1] - lower[b][3] < row_height for b in range(BANKS))
         same_row = len({box[1] for box in lower}) == 1 and len({box[1] for box in upper}) == 1
         report.check(aligned and stacked and same_row, "two abutted rows, copy 0 below copy 1")
 
-        # Gaps beside the macro rows: narrower than a site (abutted), at least the channel width, or blocked
+        # Gaps beside the macro rows: too narrow for a row between two halos (abutted), at least
+        # the channel width, or blocked
+        halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0")) * dbu
         spans = sorted((box[0], box[2]) for box in lower + upper)
         band = (min(b[1] for b in lower), max(b[3] for b in upper))
         edges = [core[0]] + [edge for span in spans for edge in span] + [core[2]]
         gaps = []
         for start, end in zip(edges[0::2], edges[1::2]):
-            if end - start >= site_width:
+            if end - start >= 2 * halo_x + site_width:
                 gaps.append((start, end))
         narrow = []
         for start, end in gaps:
@@ -347,7 +350,6 @@ def check_macros(data, settings, report):
         report.check(not narrow, f"channels beside macros at least {MIN_CHANNEL_UM:.0f} um or blocked",
                      ", ".join(narrow) or ", ".join(f"{(e - s) / dbu:.1f} um" for s, e in gaps))
 
-        halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0")) * dbu
         halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0")) * dbu
         intruders = 0
         for _, cell in data["cells"]:

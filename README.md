@@ -21,8 +21,8 @@ models, RTL, testbench, constraints and the flow through placement are in
 place and pass their checks, and the function checks of the sign-off command
 pass. The first pass through the clock tree and routing (run R05) found the
 tree 280 ps wide, the macro pins off the routing tracks and the macro
-write-data pins short of hold; the tree (R06) and the macro placement are
-fixed in the scripts, and the next pass is being placed. No routed database,
+write-data pins short of hold; the tree (R06) and the macro placement (R07)
+are fixed in the scripts, and the next pass starts again from synthesis. No routed database,
 GDS or whole sign-off run exists yet, so the layout targets below are open,
 and the RTL is not frozen. Figures name their run; records are in `runs/`.
 
@@ -36,15 +36,15 @@ measured figure. "Open" means not yet measured on a routed design.
 | Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6.000, 12.000 | function run |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench |
 | Cells at first synthesis | about 48,000 | 47,844 (HELD_STAGES 1) | R01 |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -3.8 ps placed, ideal clocks | R03 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | open | |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -1.1 ps placed, ideal clocks; -46.0 ps after global routing | R04, R05 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | -42.7 ps at FF after global routing (macro write data) | R05 |
 | Maximum data transition | 100 ps | open | |
-| Core clock skew, all sinks | 80 ps | open | |
-| SLVT cells | at most 32% | 0.6% placed | R03 |
+| Core clock skew, all sinks | 80 ps | 280 ps first tree; 38 ps in the study, before repair | R05, R06 |
+| SLVT cells | at most 32% | 0.5% placed | R04 |
 | Idle standard-cell power | at most 15% of full load | open | |
 | Hold buffers | under 8% of cell area | open | |
 | Static IR drop per rail | 3% | open | |
-| Routed utilization | 46 to 50% | 40.6% placed (outline being resized) | R03 |
+| Routed utilization | 46 to 50% | 44.5% placed on the resized outline, not routed | R04 |
 | Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | function run |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function run |
 

@@ -16,7 +16,8 @@ FLOW_DIR    := $(PROJECT_DIR)/flow
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES     ?= $(PROJECT_DIR)/rtl/prf_pkg.sv \
                             $(filter-out %/prf_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export SDC_FILE           = $(PROJECT_DIR)/constraints/glaslyn_prf_func.sdc
+export GLASLYN_FUNC_SDC   = $(PROJECT_DIR)/constraints/glaslyn_prf_func.sdc
+export SDC_FILE           = $(PROJECT_DIR)/constraints/glaslyn_prf_flow.sdc
 export GLASLYN_SDC_FILE   = $(SDC_FILE)
 
 # Map at the slow corner. RVT comes first, so flops, ties and clock buffers are RVT.

@@ -53,7 +53,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # -----------------------------------------------------------------------------
 
-SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc
+SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc constraints/glaslyn_prf_flow.sdc
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts.tcl

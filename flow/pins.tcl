@@ -78,7 +78,7 @@ set margin    2.0
 # -----------------------------------------------------------------------------
 
 # The sources of slots 0 to 2 west of the clock and of slots 3 to 5 east of it, over the
-# arbiter. Destinations, predictor entries, IDs and replay lie further west, the reset east.
+# arbiter. Destinations, predictor entries, IDs and replay lie further west.
 proc source_bits {first last} {
   set names {}
   foreach bus {iss_src_valid iss_src_bypass} {
@@ -92,7 +92,7 @@ set outer_west [concat [pin_bus rpl_valid] [pin_bus rpl_cause] [pin_bus rpl_id] 
                        [pin_bus iss_pidx] [pin_bus iss_dst_valid] [pin_bus iss_dst_tag] \
                        [pin_bus iss_valid] [pin_bus iss_reissue]]
 set inner_west [source_bits 0 2]
-set inner_east [concat [source_bits 3 5] [pin_bus core_rst_n]]
+set inner_east [source_bits 3 5]
 
 # Source pins at 0.56 um, about twelve M5 tracks
 set pitch 0.56
@@ -103,6 +103,12 @@ place_along [pin_bus core_clk] north M5 $centre $centre
 place_along $inner_west north M5 $west_start [expr {$centre - 0.5}]
 place_along $inner_east north M5 [expr {$centre + 0.5}] $east_end
 place_along $outer_west north M5 $margin [expr {$west_start - $pitch}]
+
+# The reset stands at the east end, over the fabric's synchronizer of it, whose path
+# from the pin has 1 ns less the issue budget. Between the source pins and the AHB
+# corner it missed that bound by 46 ps (R05). The core registers it once, and its
+# fanout is buffered from there.
+place_along [pin_bus core_rst_n] north M5 [expr {$die_width - 12.0}] [expr {$die_width - 12.0}]
 
 # -----------------------------------------------------------------------------
 # South: execution lanes

@@ -50,6 +50,51 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
 # ------------------------------------------------------------------------------
+# Clock domain crossings (Interface specification, clocks and resets)
+# ------------------------------------------------------------------------------
+
+# core_rst_n is synchronous to core_clk, and also reaches the fabric's two-flop
+# synchronizer so that the fabric sees a core reset while core_clk is stopped.
+# The shift mode holds it inactive.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_control.u_core_reset_sync.stage1"]
+modes  = ["func"]
+reason = "core reset into the fabric's own two-flop synchronizer"
+
+# Single-bit levels, each held until its synchronized copy is seen on the other
+# side: the mode bits and the two request lines from the fabric, the two
+# acknowledges and the lane error flag from the core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_ahb_slave.command_request", "u_control.u_ahb_slave.snapshot_request",
+          "u_control.u_ahb_slave.count_enable", "u_control.u_ahb_slave.pred_enable",
+          "u_control.u_command_handshake.acknowledge", "u_control.u_snapshot_handshake.acknowledge",
+          "u_control.u_event_counters.lane_error"]
+reason = "four-phase request and acknowledge levels, static mode bits and a sticky error flag"
+
+# Held data, each sampled only on the edge that its request's or acknowledge's
+# synchronized copy selects
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ahb_slave.command"]
+to     = ["u_control.clear_counters", "u_control.clear_predictor"]
+reason = "command bits, written with the command request and held until its acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ahb_slave.snapshot_select"]
+to     = ["u_control.u_event_counters.snapshot"]
+reason = "counter select, written with the snapshot request and held until its acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_event_counters.snapshot"]
+to     = ["u_control.u_ahb_slave.ahb_hrdata"]
+reason = "snapshot, loaded before the acknowledge rises and held until the request falls"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

@@ -44,10 +44,13 @@ ci: test
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every level from a clean checkout to GDS, the command, then the own checks
+# Every level from a clean checkout to GDS, the command, then the own checks. The own
+# checks run whatever the verdict, so that each writes or clears its pending row.
 signoff: final
-	$(SIGNOFF)
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/glaslyn_prf || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-early: place
 	$(SIGNOFF) --early $(FLOW_RUNS)/3_place.odb

@@ -94,6 +94,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 
+# Gated nets are buffered in cts_pre.tcl, so the tree is built from the two clock
+# roots only, and branch balancing in cts.tcl replaces the tree's own delay buffers
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -clk_nets {core_clk fab_clk}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------

@@ -66,6 +66,60 @@ proc ::add_clock_buffer {master input loads name x y} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock port
+# -----------------------------------------------------------------------------
+
+# The port's BUFx2 driving cell gave a 110 ps edge at the root buffer, 53 um
+# from the pin. A BUFx12 at the pin drives that wire instead.
+set port_box [[$block findBTerm core_clk] getBBox]
+set core_box [$block getCoreArea]
+set port_x   [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+set port_y   [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - 1080)}]
+set port_loads {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads $iterm
+  }
+}
+add_clock_buffer BUFx12_ASAP7_75t_R $root $port_loads core_clk_port_buffer $port_x $port_y
+
+# -----------------------------------------------------------------------------
+# Free registers
+# -----------------------------------------------------------------------------
+
+# The tree builder mixes free registers and clock gates on one leaf net. Such
+# registers get a BUFx12 of their own, so that delay added ahead of them does
+# not reach the gates.
+set split_count 0
+foreach net [ungated_clock_nets $root] {
+  set registers {}
+  set others    0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_clock_sink $iterm] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $registers {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $registers]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $registers]}]
+  }
+  incr split_count
+  add_clock_buffer BUFx12_ASAP7_75t_R $net $registers register_clock_buffer_$split_count $x $y
+}
+utl::info FLW 37 "$split_count free register buffers"
+
+# -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
 
@@ -134,10 +188,10 @@ utl::info FLW 32 "[dict size $macros] macro clock buffers"
 # Branch balancing
 # -----------------------------------------------------------------------------
 
-# The tree builder takes clock gates for macros, builds each gated subtree on its
-# own and balances them against the free branches only on average. Each branch
-# is therefore brought to the latest one here, with delay buffers ahead of its
-# clock gate, or of its leaf buffer where the branch is free.
+# The tree builder balances the clock gate pins and free registers only, and the
+# gated branches below differ by up to one buffer level. Each branch is therefore
+# brought to the latest one here, with delay buffers ahead of its clock gate, or
+# of its leaf buffer where the branch is free.
 proc ::clock_branches {root} {
   set branches [dict create]
   set queue    [list [list $root ""]]

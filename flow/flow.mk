@@ -57,7 +57,7 @@ SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc constraints/glas
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts.tcl
-ROUTE_INPUTS     =
+ROUTE_INPUTS     = flow/route_pre.tcl
 FINAL_INPUTS     = flow/final.tcl
 
 SYNTH_SETTINGS   = $(DONT_USE_SYNTH) $(HELD_STAGES)

@@ -110,7 +110,7 @@ route: cts
 	$(call flow_stage,route,cts,$(ROUTE_INPUTS),Routing,$(PNR_SETTINGS),do-route,$(DONT_USE_PNR))
 
 final: route
-	$(call flow_stage,final,route,$(FINAL_INPUTS),Finishing,$(PNR_SETTINGS),do-finish,$(DONT_USE_PNR))
+	$(call flow_stage,final,route,$(FINAL_INPUTS),Finishing,$(PNR_SETTINGS) gds,do-finish do-gds,$(DONT_USE_PNR))
 
 $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 	@mkdir -p $(dir $@)

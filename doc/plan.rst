@@ -362,7 +362,9 @@ East   ``scan_``                                            19     M4     25.25 
 The south edge is the dense one, at one pin per 3.4 M5 tracks, ordered by bit
 as in section 3.4. ``core_clk`` is at the centre of the north edge, with the
 ``iss_`` pins across the middle on both sides of it and the ``rpl_`` pins
-toward the west. The ``ren_`` and ``prd_`` pins lie on the upper part of the
+toward the west. ``core_rst_n`` stands near the east end of the north edge,
+over the fabric's synchronizer of it, because that path has only the 1 ns
+crossing bound less the 480 ps issue budget. The ``ren_`` and ``prd_`` pins lie on the upper part of the
 west edge beside the predictor. The ``ahb_`` pins and the fabric clock and
 reset lie on the upper part of the east edge beside the control unit, and the
 scan pins below them.
@@ -390,6 +392,18 @@ the ``ren_`` capture registers are therefore gated by leaf gates whose enables
 come straight from their own valid pins (``iss_valid``, ``res_tag_valid`` and
 ``ren_valid``). These enables are timed against the input delays
 (section 6.1).
+
+The tree builder would treat each clock gate as a macro, split every gated
+net into an H-tree down to 15 flops a leaf and add delay chains to match the
+free registers to the gated ones. The tree is therefore built in three parts.
+Each clock gate is moved to the centre of its flops and drives them directly
+when there are at most 16 within 40 um. Larger sets are halved along their
+longer side into groups of at most 32 flops within 80 um, each driven by a
+BUFx24 at its centre. The tree builder then builds only the two trees from
+the clock pins to the gates and free registers, with no delay chains. Last,
+every branch (a gate with its flops, or a free leaf net) is padded to the
+latest one, and each macro gets a BUFx16f at its pins from an early net of
+the tree. A BUFx12 at the ``core_clk`` pin drives the wire to the root.
 
 The skew over every ``core_clk`` sink is at most 80 ps at every corner. The
 count includes the flops and the 24 macro clock pins (``rclk`` and ``wclk`` of
@@ -558,9 +572,16 @@ chosen from the first full pass, so that this set fits well inside the 4%. The
 9. RTL freeze
 =============
 
-The RTL is not frozen yet. At freeze ``HELD_STAGES`` is fixed, the outline of
-section 3.1 is fixed and joins the sign-off limits, and coverage is added to
-the checks run on every landing.
+The RTL is frozen, with ``HELD_STAGES`` = 1, at its content after the first
+routed full pass (run R09). That pass called for no RTL change. Its misses lie
+in the clock tree, the port and crossing paths and the data transitions,
+which the flow and the ECO address, and the RTL files are unchanged since the
+pass began. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
+
+Line and branch coverage (at least 90% each) is part of the checks run on
+every landing. The outline of section 3.1 is fixed from the same pass and
+joins the sign-off limits.
 
 10. Open figures
 ================

@@ -8,16 +8,19 @@ setup uncertainty, and hold at the fast corner, from the flow's own reports.
 Area is standard-cell area without fill or taps. A dash means the stage was
 not reached. Each run has a record of its own in this folder.
 
-====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================
-Run   Change                      Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC    Cells        Area (um2)
-====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================
-R01   first synthesis, sizes      synthesis    --        --         --        --        --     see record   see record
-R02   trial, HELD_STAGES 2        placement    -57.4     -4,559     -6.1      --        --     61,360       7,776
-R03   HELD_STAGES 1               placement    -66.6     -4,095     -5.7      --        --     54,964       6,892
-R03   pins moved, setup repair    placement    -3.8      -14.5      -4.7      --        --     54,591       6,855
-R04   outline for 48%             placement    -1.1      -3.8       -4.6      --        --     54,369       6,864
-R05   trial tree and routing      global route -46.0     -46.0      -42.7     0         --     61,713       see record
-R05   (same) detailed routing     stopped      --        --         --        --        9,639  --           --
-R06   clock tree study            study        --        --         --        --        --     --           --
-R07   macro tracks, free scan_en  placement    -660.4    -214,173   -8.4      --        --     54,612       6,923
-====  ==========================  ===========  ========  =========  ========  ========  =====  ===========  =================
+====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================
+Run   Change                      Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Cells        Area (um2)
+====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================
+R01   first synthesis, sizes      synthesis     --        --         --         --        --      see record   see record
+R02   trial, HELD_STAGES 2        placement     -57.4     -4,559     -6.1       --        --      61,360       7,776
+R03   HELD_STAGES 1               placement     -66.6     -4,095     -5.7       --        --      54,964       6,892
+R03   pins moved, setup repair    placement     -3.8      -14.5      -4.7       --        --      54,591       6,855
+R04   outline for 48%             placement     -1.1      -3.8       -4.6       --        --      54,369       6,864
+R05   trial tree and routing      global route  -46.0     -46.0      -42.7      0         --      61,713       see record
+R05   (same) detailed routing     stopped       --        --         --         --        9,639   --           --
+R06   clock tree study            study         --        --         --         --        --      --           --
+R07   macro tracks, free scan_en  placement     -660.4    -214,173   -8.4       --        --      54,612       6,923
+R08   first full pass             global route  -90.9     -578.6     +8.6       0         --      64,445       7,892
+R08   (same) detailed routing     stopped       --        --         --         --        53,694  --           --
+R09   shorter clock tree          global route  -28.3     -37.0      +7.5       0         --      61,840       7,496
+====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

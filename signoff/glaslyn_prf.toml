@@ -2,8 +2,11 @@
 # glaslyn_prf.toml: sign-off configuration of the base revision
 # ------------------------------------------------------------------------------
 
-include = "signoff/glaslyn_prf.limits.toml"
-design  = "design.json"
+include  = "signoff/glaslyn_prf.limits.toml"
+design   = "design.json"
+
+# About 62,000 cells flat: every tool gets three times its default time-out
+patience = 3
 
 # ------------------------------------------------------------------------------
 # Built files

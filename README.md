@@ -17,14 +17,13 @@ predictor and an AHB-Lite control port on its own 400 MHz clock.
 supply straps. Drawn by `scripts/layout_picture.py`.*
 
 **Status: not signed off.** The specification, reference model, Murphi
-models, RTL, testbench, constraints and the flow through placement are in
-place and pass their checks, and the function checks of the sign-off command
-pass. The first pass through the clock tree and routing (run R05) found the
-tree 280 ps wide, the macro pins off the routing tracks and the macro
-write-data pins short of hold; the tree (R06) and the macro placement (R07)
-are fixed in the scripts, and the next pass starts again from synthesis. No routed database,
-GDS or whole sign-off run exists yet, so the layout targets below are open,
-and the RTL is not frozen. Figures name their run; records are in `runs/`.
+models, RTL, testbench, constraints and the flow are in place, and the
+function checks of the sign-off command pass. The RTL is frozen (design
+specification, section 9). The first full pass, R08, was stopped in detailed
+routing after its tree proved 540 ps deep; R09 runs the same placement with a
+shorter tree and is in detailed routing. No GDS or whole sign-off run exists
+yet, so the layout targets below are open. Figures name their run; records
+are in `runs/`.
 
 ## Targets
 
@@ -36,15 +35,15 @@ measured figure. "Open" means not yet measured on a routed design.
 | Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6.000, 12.000 | function run |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench |
 | Cells at first synthesis | about 48,000 | 47,844 (HELD_STAGES 1) | R01 |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -1.1 ps placed, ideal clocks; -46.0 ps after global routing | R04, R05 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | -42.7 ps at FF after global routing (macro write data) | R05 |
-| Maximum data transition | 100 ps | open | |
-| Core clock skew, all sinks | 80 ps | 280 ps first tree; 38 ps in the study, before repair | R05, R06 |
-| SLVT cells | at most 32% | 0.5% placed | R04 |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -28.3 ps after global routing (the `core_rst_n` crossing), TNS -37.0 ps over 11 endpoints | R09 |
+| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | +7.5 ps after global routing (flow repair view) | R09 |
+| Maximum data transition | 100 ps | 131 ps, 26 nets after global routing | R09 |
+| Core clock skew, all sinks | 80 ps | 56/46/41 ps at SS/TT/FF in the study, before repair | R09 record |
+| SLVT cells | at most 32% | open | |
 | Idle standard-cell power | at most 15% of full load | open | |
 | Hold buffers | under 8% of cell area | open | |
 | Static IR drop per rail | 3% | open | |
-| Routed utilization | 46 to 50% | 44.5% placed on the resized outline, not routed | R04 |
+| Routed utilization | 46 to 50% | 47.4% after global routing | R09 |
 | Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | function run |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function run |
 

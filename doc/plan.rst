@@ -274,8 +274,22 @@ Die                    201.96 by 100.98 um     core plus 1.08 um (four rows) on 
 Routed window          46% to 50%              cell area from 6,270 to 7,060 um2
 =====================  ======================  ==========================================
 
-The die is exactly 2:1 with its long edge south. The outline is set from the
-first routed full pass, and it is fixed at RTL freeze (section 9).
+The die is exactly 2:1 with its long edge south. The flow uses a die of
+212.760 by 106.380 um and a core of 208.764 by 104.220 um (21,757 um2) from
+run R04. The first full pass (run R09) ended in detailed routing, which adds
+no cells, with 7,496 um2 of standard cells and 2,809 um2 of macros after
+global routing, 47.4% of that core. For 48% the outline is as follows, and it
+is fixed at RTL freeze (section 9).
+
+=====================  =========================  =====================================
+Quantity               Value                      Grid
+=====================  =========================  =====================================
+Die                    211.140 by 105.570 um      3,910 sites by 391 rows
+Die area               22,290 um2
+Core                   207.144 by 103.410 um      from (1.998, 1.080), 3,836 sites by
+                                                  383 rows
+Core area              21,421 um2                 48.1% with the cell and macro area above
+=====================  =========================  =====================================
 
 3.2 Bands
 ---------
@@ -313,6 +327,12 @@ Row    Macros                   Orientation  Pins face  y (um)  x of bank *k* (u
 Lower  copy 0 of banks 0 to 5   R90          south      48.06   16.956 + 28 *k*
 Upper  copy 1 of banks 0 to 5   R270         north      56.43   16.956 + 28 *k*
 =====  =======================  ===========  =========  ======  ==========================
+
+Turned macros cannot be built in a FinFET process, and their M4 pins, which
+then stand across the M4 routing direction, left 11,855 end-of-line and
+spacing violations that detailed routing could not clear (run R09). The macros
+therefore have to stand upright (R0, MY, MX or R180), with their pins on a west
+or east edge along the M4 tracks, and the rows below are to be redrawn.
 
 Each row is 168 um long and centred on the core to the site grid, so the cell
 rows at its ends are 15.88 and 15.92 um wide, or 14.8 um inside the keep-out.
@@ -572,12 +592,14 @@ chosen from the first full pass, so that this set fits well inside the 4%. The
 9. RTL freeze
 =============
 
-The RTL is frozen, with ``HELD_STAGES`` = 1, at its content after the first
-routed full pass (run R09). That pass called for no RTL change. Its misses lie
-in the clock tree, the port and crossing paths and the data transitions,
-which the flow and the ECO address, and the RTL files are unchanged since the
-pass began. From freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit names that reason.
+The RTL is frozen, with ``HELD_STAGES`` = 1, at its content of the first full
+pass (runs R08 and R09). That pass called for no RTL change. Its misses lie in
+the macro orientation, the clock tree, the ``core_rst_n`` crossing and the data
+transitions, which the floorplan, the flow and the ECO address. From freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+and its commit names that reason. The first such reason is the directed test
+of a replayed producer's result (interface specification, section 3.2),
+which fails on the frozen RTL.
 
 Line and branch coverage (at least 90% each) is part of the checks run on
 every landing. The outline of section 3.1 is fixed from the same pass and
@@ -591,7 +613,7 @@ beside each.
 
 .. |est_cells|     replace:: 47,844 (run R01)
 .. |est_held|      replace:: 1 (run R01)
-.. |est_hold_area| replace:: 250 um2 (3.7%)
+.. |est_hold_area| replace:: 298 um2 (4.0%, run R09 after global routing)
 .. |est_chain|     replace:: 548 to 549 (run R03)
 .. |est_gate_lead| replace:: 150 ps
 
@@ -601,13 +623,13 @@ Figure                         Value                    Source
 Standard cells                 |est_cells|              first synthesis, measured
 ``HELD_STAGES``                |est_held|               first synthesis, nearest 48,000 cells
 Flops and cells of each unit   section 1.1 (estimate)   first synthesis
-Outline and bands              sections 3.1 to 3.3      first routed full pass (open)
-Hold cell area                 |est_hold_area|          first full pass (estimate, open)
+Outline and bands              sections 3.1 to 3.3      run R09 (outline); bands open
+Hold cell area                 |est_hold_area|          first full pass, measured
 Core chain length              |est_chain|              scan stitching, measured
 Placed timing                  WNS -3.8 ps (run R03)    placement at SS, ideal clocks
 Root gate clock lead           |est_gate_lead|          clock tree synthesis (estimate, open)
 Idle power share               not run yet              sustained workload, idle window
-Static IR drop                 not run yet              first routed full pass
+Static IR drop                 not run yet              first routed database
 =============================  =======================  ======================================
 
 The first synthesis gave 48,222 cells at ``HELD_STAGES`` 1, 53,562 at 2 and

@@ -23,4 +23,5 @@ R07   macro tracks, free scan_en  placement     -660.4    -214,173   -8.4       
 R08   first full pass             global route  -90.9     -578.6     +8.6       0         --      64,445       7,892
 R08   (same) detailed routing     stopped       --        --         --         --        53,694  --           --
 R09   shorter clock tree          global route  -28.3     -37.0      +7.5       0         --      61,840       7,496
+R09   (same) detailed routing     stopped       --        --         --         --        11,892  --           --
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

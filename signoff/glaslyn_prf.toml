@@ -98,6 +98,24 @@ to     = ["u_control.u_ahb_slave.ahb_hrdata"]
 reason = "snapshot, loaded before the acknowledge rises and held until the request falls"
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+# The AHB-Lite slave takes word accesses of single transfers only. Burst, protection
+# and lock carry nothing it acts on, BUSY is answered as IDLE, and CTRL and CMD
+# hold two bits each.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]",
+          "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]",
+          "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]",
+          "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+          "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that a word-only slave with two-bit registers does not use"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

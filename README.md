@@ -12,18 +12,22 @@ predictor and an AHB-Lite control port on its own 400 MHz clock.
 
 ![Layout](runs/layout.png)
 
-*Run R05 after global routing (first pass, outline of R03): cell rails and pins
-(M1, blue), the two macro rows with their pins (M4, red) and the M8 and M9
-supply straps. Drawn by `scripts/layout_picture.py`.*
+*Run R09 after global routing: cell rails (M1, blue), the two rows of six
+turned macros with their pins (M4, red) and the M8 and M9 supply straps.
+Drawn by `scripts/layout_picture.py`.*
 
 **Status: not signed off.** The specification, reference model, Murphi
-models, RTL, testbench, constraints and the flow are in place, and the
-function checks of the sign-off command pass. The RTL is frozen (design
-specification, section 9). The first full pass, R08, was stopped in detailed
-routing after its tree proved 540 ps deep; R09 runs the same placement with a
-shorter tree and is in detailed routing. No GDS or whole sign-off run exists
-yet, so the layout targets below are open. Figures name their run; records
-are in `runs/`.
+models, RTL, testbench, constraints and the flow are in place, and the RTL is
+frozen (design specification, section 9). The first full pass reached
+detailed routing twice (R08, R09) and could not finish it: the turned macros'
+M4 pins break the end-of-line rules at every via, 11,855 of the 11,892
+violations left after five iterations of R09, and a turned macro cannot be
+built in a FinFET process anyway. The macros must stand upright, which
+changes the floorplan. No GDS or routed database exists, so the timing,
+power, IR, DRC and LVS checks have not run. A directed test added from a
+second review fails: the result of a replayed producer is delivered to its
+consumers. Every miss stands in `signoff/pending`; figures name their run,
+and records are in `runs/`.
 
 ## Targets
 
@@ -38,20 +42,28 @@ measured figure. "Open" means not yet measured on a routed design.
 | Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -28.3 ps after global routing (the `core_rst_n` crossing), TNS -37.0 ps over 11 endpoints | R09 |
 | Hold at SS and FF, 5 ps uncertainty | 0 ps or better | +7.5 ps after global routing (flow repair view) | R09 |
 | Maximum data transition | 100 ps | 131 ps, 26 nets after global routing | R09 |
-| Core clock skew, all sinks | 80 ps | 56/46/41 ps at SS/TT/FF in the study, before repair | R09 record |
-| SLVT cells | at most 32% | open | |
-| Idle standard-cell power | at most 15% of full load | open | |
-| Hold buffers | under 8% of cell area | open | |
-| Static IR drop per rail | 3% | open | |
+| Core clock skew, all sinks | 80 ps | 56/46/41 ps at SS/TT/FF on the R08 placement, before repair | R09 record |
+| SLVT cells | at most 32% | 2.1% after global routing (odb count) | R09 |
+| Idle standard-cell power | at most 15% of full load | not run, no routed database | |
+| Hold buffers | under 8% of cell area | 4.0% after global routing (odb count) | R09 |
+| Static IR drop per rail | 3% | not run, no routed database | |
 | Routed utilization | 46 to 50% | 47.4% after global routing | R09 |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | function run |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function run |
+| Detailed routing | no violation | 11,892 after 5 iterations, 11,855 at the turned macros' pins | R09 |
+| Coverage of lines and branches | 90% | 100% and 100% at 58bb4ba (6 gated points excluded with reasons); not measurable since test=replayed_result fails | function run |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 at 58bb4ba; not measurable since test=replayed_result fails | function run |
 
 The function run is `signoff run signoff/glaslyn_prf.toml --only
 lock,design,bench,mutants,coverage` at commit 58bb4ba (SIGNOFF PARTIAL, all
 five checks passed). Its one surviving mutant inverts the reset value of the
 clear-counters pulse register, which clears counters and lane errors that the
 same reset has just cleared, so no port can show it.
+
+Run R09's globally routed database, given to `signoff run --only
+gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid` in place of
+the final one, passes size, equiv, rtl, structure, crossings, placement and macros. gatesim
+fails only on test=replayed_result, and grid finds the supply pins of cells
+that repair added at global routing unconnected, which the final stage's
+global_connect would tie (run record R09).
 
 There is one level, flat, so the block's own timing is its flat timing.
 

@@ -169,3 +169,51 @@ The checks below found no fault, and are covered as listed.
    * - Die and core size at 48%, pin density of the south edge, width of the
        macro rows, and the arithmetic of the port budgets
      - DS 3 and 6.1, recomputed from the slow-corner library
+
+3. Second review
+================
+
+A second reading of the plan raised four cases. Each was driven by a directed
+test or checked by a run on the design as it stood after the first full pass.
+The two below held, and are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A one-cycle lane must drive a result's tag 535 ps into the cycle in
+       which its producer's outcome is driven, before ``opd_valid`` can reach
+       it. When the producer was replayed, the tag still comes and no value
+       follows. The block writes, holds and forwards that result, sets the
+       written bit, and delivers its consumers instead of replaying them.
+     - Serious
+     - The block drops every result of a register from the edge at which its
+       latest producer is replayed until an op names the register again, so
+       no new port is needed (IS 3.2, 3.5, reference model). Open.
+     - ``+test=replayed_result``, which fails on the current RTL
+   * - S2
+     - The macros are turned by 90 degrees. A FinFET process cannot build a
+       turned macro, and its M4 pins then stand across the M4 routing
+       direction, so each via breaks the end-of-line rules against the next
+       pin.
+     - Serious
+     - The macros stand upright (R0, MY, MX or R180), with their pins on a
+       west or east edge along the M4 tracks, and the macro band and pin
+       plan are redrawn (DS 3). Open.
+     - Detailed routing of run R09, 11,855 of 11,892 violations at the macro
+       pins
+
+The other two cases were found handled. A fabric reset during a waiting
+counter read ends it with ERROR, and the next read at the first accepting
+edge returns OKAY with its own counter (``+test=fab_reset_read``). A read that
+follows a timed-out read waits for its own snapshot, because the request of
+the timed-out read stays up until its acknowledge is seen (IS 4.3), for
+``core_clk`` restarting at any offset from -3 to +3 ns
+(``+test=timed_out_read``). Each of these tests fails on a slave with the
+fault that the case describes.

@@ -12,6 +12,10 @@ FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 HELD_STAGES  ?=
 
+# A diagnostic run can stop detailed routing after this iteration (from 0), to reach
+# a GDS and a whole sign-off run while routing is not yet clean
+FLOW_ROUTE_END_ITERATION ?=
+
 FLOW_WORK  := $(abspath $(FLOW_BUILD))
 FLOW_KEYS  := $(FLOW_WORK)/keys/$(FLOW_VARIANT)
 FLOW_RUNS  := $(FLOW_WORK)/results/asap7/glaslyn_prf/$(FLOW_VARIANT)
@@ -47,6 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(FLOW_THREADS) \
+         $(if $(FLOW_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION)) \
          VERILOG_FILES="$(FLOW_SOURCES)"
 
 # -----------------------------------------------------------------------------
@@ -107,7 +112,7 @@ cts: place
 	$(call flow_stage,cts,place,$(CTS_INPUTS),Clock tree,$(PNR_SETTINGS),do-cts,$(DONT_USE_PNR))
 
 route: cts
-	$(call flow_stage,route,cts,$(ROUTE_INPUTS),Routing,$(PNR_SETTINGS),do-route,$(DONT_USE_PNR))
+	$(call flow_stage,route,cts,$(ROUTE_INPUTS),Routing,$(PNR_SETTINGS) $(FLOW_ROUTE_END_ITERATION),do-route,$(DONT_USE_PNR))
 
 final: route
 	$(call flow_stage,final,route,$(FINAL_INPUTS),Finishing,$(PNR_SETTINGS) gds,do-finish do-gds,$(DONT_USE_PNR))

@@ -43,10 +43,18 @@ def simulate(args, work):
     models = write_cell_models(work, flavours)
     binary = os.path.join(work, "workload.vvp")
     includes = [f"-I{folder}" for folder in bench.get("inc") or []]
-    subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", bench["top"], "-s", "idle_power_dump",
-                    *includes, *bench["files"], args.netlist, args.macro_model, *models, dump],
-                   check=True, timeout=args.timeout, stdout=subprocess.PIPE,
-                   stderr=subprocess.STDOUT)
+
+    # The bench imports the design's packages, which the netlist does not carry
+    packages = [name for name in design["files"]
+                if re.search(r"^\s*package\b", open(name).read(), re.M)]
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", bench["top"],
+                               "-s", "idle_power_dump", *includes, *packages, *bench["files"],
+                               args.netlist, args.macro_model, *models, dump],
+                              timeout=args.timeout, stdout=subprocess.PIPE,
+                              stderr=subprocess.STDOUT, text=True)
+    if compiled.returncode:
+        raise RuntimeError("the workload does not compile on the final netlist: "
+                           + " ".join(compiled.stdout.split()[-12:]))
     finished = subprocess.run(["vvp", "-n", binary, *runs[0].split(), f"+period_ns={period}"],
                               capture_output=True, text=True, timeout=args.timeout)
     open(os.path.join(work, "workload.log"), "w").write(finished.stdout + finished.stderr)

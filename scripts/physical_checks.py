@@ -71,13 +71,14 @@ def measure(corner, args):
         pin, arrival, macro = line.split()
         arrivals.append((float(arrival) * unit, pin, macro == "1"))
 
-    # Endpoint rows of the short hold report: pin, required, arrival, slack
+    # Endpoint rows of the short hold report: pin, its cell when it has one,
+    # required, arrival, slack
     hold = set()
+    row = re.compile(r"^(\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)")
     for line in open(os.path.join(work, f"hold_{corner}.rpt")):
-        words = line.split()
-        if len(words) >= 4 and re.fullmatch(r"-?[0-9.]+", words[3]) and words[0] != "Endpoint":
-            if float(words[3]) * unit < HOLD_MARGIN_PS:
-                hold.add(words[0])
+        found = row.match(line)
+        if found and float(found.group(2)) * unit < HOLD_MARGIN_PS:
+            hold.add(found.group(1))
     slow_nets = {line.strip() for line in open(os.path.join(work, f"slew_nets_{corner}.txt"))
                  if line.strip()}
     return figures, arrivals, hold, slow_nets

@@ -88,6 +88,7 @@ foreach macro $macros {
     }
   }
 }
+set macro_names [lmap macro $macros {string map {\\ {}} $macro}]
 set arrivals [open $work/arrival_$corner.txt w]
 set seen [dict create]
 foreach pin $sinks {
@@ -100,7 +101,8 @@ foreach pin $sinks {
   if {[lsearch -exact [get_full_name $clocks] $clock_name] < 0} {
     continue
   }
-  set macro [expr {[lsearch -exact $macros [get_full_name [get_cells -of_objects $pin]]] >= 0}]
+  # odb escapes the brackets of bank indices and STA does not
+  set macro [expr {[lsearch -exact $macro_names [get_full_name [get_cells -of_objects $pin]]] >= 0}]
   puts $arrivals "$name [get_property $pin arrival_max_rise] $macro"
 }
 close $arrivals

@@ -23,8 +23,10 @@ detailed routing twice (R08, R09) and could not finish it: the turned macros'
 M4 pins break the end-of-line rules at every via, 11,855 of the 11,892
 violations left after five iterations of R09, and a turned macro cannot be
 built in a FinFET process anyway. The macros must stand upright, which
-changes the floorplan. No GDS or routed database exists, so the timing,
-power, IR, DRC and LVS checks have not run. A directed test added from a
+changes the floorplan. R10 stopped R09's detailed routing after two
+iterations to reach a GDS, and the whole sign-off run judged it: setup,
+hold, data and clock slew, IR drop, DRC and LVS fail there, the last three
+mostly or wholly from the unfinished routing. A directed test added from a
 second review fails: the result of a replayed producer is delivered to its
 consumers. Every miss stands in `signoff/pending`; figures name their run,
 and records are in `runs/`.
@@ -39,16 +41,19 @@ measured figure. "Open" means not yet measured on a routed design.
 | Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6.000, 12.000 | function run |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench |
 | Cells at first synthesis | about 48,000 | 47,844 (HELD_STAGES 1) | R01 |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -28.3 ps after global routing (the `core_rst_n` crossing), TNS -37.0 ps over 11 endpoints | R09 |
-| Hold at SS and FF, 5 ps uncertainty | 0 ps or better | +7.5 ps after global routing (flow repair view) | R09 |
-| Maximum data transition | 100 ps | 131 ps, 26 nets after global routing | R09 |
-| Core clock skew, all sinks | 80 ps | 56/46/41 ps at SS/TT/FF on the R08 placement, before repair | R09 record |
-| SLVT cells | at most 32% | 2.1% after global routing (odb count) | R09 |
-| Idle standard-cell power | at most 15% of full load | not run, no routed database | |
-| Hold buffers | under 8% of cell area | 4.0% after global routing (odb count) | R09 |
-| Static IR drop per rail | 3% | not run, no routed database | |
-| Routed utilization | 46 to 50% | 47.4% after global routing | R09 |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -16.5 ps, 11 endpoints (sign-off, dirty routing); the `core_rst_n` crossing +6.6 ps | R10 |
+| Hold at SS, TT and FF, 5 ps uncertainty | 0 ps or better | -6.4 / -11.5 / -18.6 ps at `res_` inputs, 223 endpoints at FF (sign-off) | R10 |
+| Maximum data transition | 100 ps | 143 ps at SS, 435 pins (sign-off) | R10 |
+| Clock slew at TT | 60 ps | 76.9 ps, 38 of 4,472 register clock pins (sign-off) | R10 |
+| Core clock skew, all sinks | 80 ps | 79.7 / 68.8 / 64.2 ps at SS/TT/FF over 4,414 sinks with the 24 macro pins | R10 |
+| SLVT cells | at most 32% | 2.2% | R10 |
+| Total power, full-load window | reported | 125 mW with 30 mW of macros (sign-off, TT) | R10 |
+| Idle standard-cell power | at most 15% of full load | could not run: Icarus cannot compile the testbench | |
+| Hold buffers | under 8% of cell area | 4.03% | R10 |
+| Static IR drop per rail | 3% | VDD 43.3%, VSS 10.3% (sign-off, dirty routing) | R10 |
+| Routed utilization | 46 to 50% | 46.9% | R10 |
 | Detailed routing | no violation | 11,892 after 5 iterations, 11,855 at the turned macros' pins | R09 |
+| DRC and LVS | clean | 228 DRC markers in 49 of 242 windows, 758 shorts, on routing stopped after 2 iterations | R10 |
 | Coverage of lines and branches | 90% | 100% and 100% at 58bb4ba (6 gated points excluded with reasons); not measurable since test=replayed_result fails | function run |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 at 58bb4ba; not measurable since test=replayed_result fails | function run |
 
@@ -64,6 +69,10 @@ the final one, passes size, equiv, rtl, structure, crossings, placement and macr
 fails only on test=replayed_result, and grid finds the supply pins of cells
 that repair added at global routing unconnected, which the final stage's
 global_connect would tie (run record R09).
+
+The whole sign-off run of R10, `signoff run signoff/glaslyn_prf.toml -D
+variant=r09dirty`, is summarized in its run record. Its timing, power and IR
+figures rest on routing that is not finished, and are first figures only.
 
 There is one level, flat, so the block's own timing is its flat timing.
 

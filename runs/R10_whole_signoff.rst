@@ -12,7 +12,8 @@ timing, power and IR figures rest on wires that the router has not yet
 legalized.
 
 The whole run was ``signoff run signoff/glaslyn_prf.toml -D
-variant=r09dirty -j 14``. Its results are listed below.
+variant=r09dirty -j 14`` (29 minutes). It ended SIGNOFF FAIL, with 16
+checks passed. Its results are listed below.
 
 ===========  ==========  ==================================================================
 Check        Result      Figure or first failure
@@ -39,12 +40,21 @@ slack        fail        setup func SS -16.5 ps (11 endpoints, -67.6 ps in all),
                          (223 endpoints, -997 ps in all), all at ``res_`` inputs
 electrical   fail        data transition at SS over 100 ps on 435 pins (worst 143 ps),
                          21 at TT, 8 at FF (clock leaf inputs, up to 105 ps)
-power        pass        125 mW in all on the workload's full-load window
+power        pass        124.5 mW on the workload's full-load window, 92.6 mW of it in
+                         the macros and 6.7 mW in the clock tree
 ir           fail        VDD 43.3% (303 mV) near bank 3 copy 0's clock buffer,
                          VSS 10.3%, against 3%
 drc          fail        228 markers in 8 rules on 49 of the 242 windows, all of them
                          at unfinished routes (M4 bends and spacing, V3 to V5 spacing)
 lvs          fail        758 shorts, VDD to VSS among them, from unfinished routes
+routing      fail        22,786 router markers in 29 rules, and shorts
+clocks       fail        clock slew at TT 76.9 ps on 38 of 4,472 pins (limit 60); mean
+                         arrival 415.6 ps at SS, skew 72.7 ps, port skew 43.2 ps
+sdc          pass
+constrained  pass
+exceptions   pass        21 exceptions over 316 endpoints
+goals        pass        6 ops and 12 operands per cycle
+record       error       no recorded figures yet (pending)
 ===========  ==========  ==================================================================
 
 The project's own checks on the same database: the scan shift simulation

@@ -47,7 +47,7 @@ measured figure. "Open" means not yet measured on a routed design.
 | Clock slew at TT | 60 ps | 76.9 ps, 38 of 4,472 register clock pins (sign-off) | R10 |
 | Core clock skew, all sinks | 80 ps | 79.7 / 68.8 / 64.2 ps at SS/TT/FF over 4,414 sinks with the 24 macro pins | R10 |
 | SLVT cells | at most 32% | 2.2% | R10 |
-| Total power, full-load window | reported | 125 mW with 30 mW of macros (sign-off, TT) | R10 |
+| Total power, full-load window | reported | 124.5 mW: 92.6 mW macros (Liberty and 2.5 mW each), 31.9 mW standard cells (sign-off, TT) | R10 |
 | Idle standard-cell power | at most 15% of full load | could not run: Icarus cannot compile the testbench | |
 | Hold buffers | under 8% of cell area | 4.03% | R10 |
 | Static IR drop per rail | 3% | VDD 43.3%, VSS 10.3% (sign-off, dirty routing) | R10 |

@@ -138,6 +138,6 @@ check, which needs the final database).
 Not run: routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
 clocks, electrical, sdc, constrained, exceptions, goals, record, and the own
 checks of skew, utilization, ECO exposure and idle power, because no routed
-database exists. The ``core_rst_n`` crossing needs the mean clock arrival
+database existed. R10 ran all of them on a GDS routed two iterations deep. The ``core_rst_n`` crossing needs the mean clock arrival
 below about 440 ps with routed parasitics, or a shorter path from the pin to
 the synchronizer's first stage.

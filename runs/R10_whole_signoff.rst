@@ -13,7 +13,9 @@ legalized.
 
 The whole run was ``signoff run signoff/glaslyn_prf.toml -D
 variant=r09dirty -j 14`` (29 minutes). It ended SIGNOFF FAIL, with 16
-checks passed. Its results are listed below.
+checks passed. Run again on the same database once every failing item stood
+in the pending list, with the stale grid row removed, it ended SIGNOFF OPEN
+with 17 checks passed and 12 open. The results are listed below.
 
 ===========  ==========  ==================================================================
 Check        Result      Figure or first failure
@@ -31,7 +33,7 @@ structure    pass        39 unused AHB inputs listed with their reason
 crossings    pass        7 of 7 schemes
 placement    pass
 macros       pass
-grid         fail        only a stale pending row, since removed
+grid         pass        after a stale pending row was removed
 antenna      n/a         the kit has no antenna rules
 parasitics   pass        extracted from the final layout
 corners      pass

@@ -71,7 +71,8 @@ that repair added at global routing unconnected, which the final stage's
 global_connect would tie (run record R09).
 
 The whole sign-off run of R10, `signoff run signoff/glaslyn_prf.toml -D
-variant=r09dirty`, is summarized in its run record. Its timing, power and IR
+variant=r09dirty`, ends SIGNOFF OPEN: 17 checks pass, and the 12 others are
+open with every failing item in `signoff/pending`. Its run record lists them. Its timing, power and IR
 figures rest on routing that is not finished, and are first figures only.
 
 There is one level, flat, so the block's own timing is its flat timing.

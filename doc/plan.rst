@@ -209,6 +209,14 @@ twelve source bits are read in AR and registered for OS. The rules, including
 the reuse condition on a register, are in the interface specification,
 section 3.3.
 
+Beside it are 384 cancel bits, reset to zero. A bit is set at the OS edge of a
+replayed op whose destination is in its own bank, and cleared by the same
+issue-edge condition as the written bit. Each result port reads its lane's 64
+bits with the incoming tag and drops a tag whose bit is set, so a one-cycle
+lane can send a producer's tag before it sees ``opd_valid``. The destination
+tags are carried with the op from IS to OS for this (6 by 7 bits a stage). The
+rules are in the interface specification, section 3.5.
+
 2.7 Control registers and crossings
 -----------------------------------
 

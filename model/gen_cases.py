@@ -459,7 +459,7 @@ def case_reissue_bypass_miss(held_stages):
 
 
 def case_replayed_producer(held_stages):
-    """Consumers of a denied producer and of a late result."""
+    """Consumers of a denied producer, with its tag sent, and of a late result."""
     rng = random.Random(404)
     stimulus = Stimulus(100)
     stimulus.reset(0, 3)
@@ -472,7 +472,9 @@ def case_replayed_producer(held_stages):
     stimulus.issue(t, 1, 0x41, [(tag(5, 1), 0)])
     stimulus.issue(t, 2, 0x42, [(tag(5, 2), 0), (tag(5, 3), 0)], dst=destination)
 
-    # consumers woken for a result that never comes
+    # consumers woken for a result that never comes, though its one-cycle lane
+    # sends the tag before it sees the replay
+    stimulus.result(t + 4, destination, 0xBAD0BAD0BAD0BAD0)
     stimulus.issue(t + 2, 0, 0x43, [(destination, 0)])
     stimulus.issue(t + 2, 1, 0x44, [(destination, 1)])
     stimulus.issue(t + 3, 3, 0x45, [(destination, 1), (tag(3, 1), 0)])

@@ -68,6 +68,73 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(outcome(lines, 10, 2), ("replayed", CAUSE_DENIED))
         self.assertEqual(outcome(lines, 12, 0), ("replayed", CAUSE_NOT_READY))
 
+    def deny_producer(self, cycle, destination, op_id=0x30):
+        self.stimulus.issue(cycle, 0, op_id, [(tag(5, 0), 0)])
+        self.stimulus.issue(cycle, 1, op_id + 1, [(tag(5, 1), 0)])
+        self.stimulus.issue(cycle, 2, op_id + 2, [(tag(5, 2), 0), (tag(5, 3), 0)], dst=destination)
+
+    def reissue_producer(self, cycle, destination, op_id=0x32):
+        self.stimulus.issue(cycle, 2, op_id, [(tag(5, 2), 0), (tag(5, 3), 0)], dst=destination, reissue=1)
+
+    def test_replayed_producer_result_dropped(self):
+        destination = tag(2, 6)
+        self.deny_producer(10, destination)
+
+        # tag sent in the cycle of the outcome, no value behind it
+        self.stimulus.result(14, destination, 0xBAD0BAD0BAD0BAD0)
+        self.stimulus.issue(12, 0, 0x50, [(destination, 1)])
+        self.stimulus.issue(13, 1, 0x51, [(destination, 1)])
+        self.stimulus.issue(16, 3, 0x52, [(destination, 0)])
+
+        # reissued producer and its own result
+        self.reissue_producer(20, destination)
+        self.stimulus.result(24, destination, 0x600D)
+        self.stimulus.issue(22, 0, 0x53, [(destination, 1)])
+        self.stimulus.issue(28, 1, 0x54, [(destination, 0)])
+
+        lines, model = run_open(self.stimulus, 2)
+        self.assertEqual(outcome(lines, 10, 2), ("replayed", CAUSE_DENIED))
+        self.assertEqual(outcome(lines, 12, 0), ("replayed", CAUSE_BYPASS_MISS))
+        self.assertEqual(outcome(lines, 13, 1), ("replayed", CAUSE_BYPASS_MISS))
+        self.assertEqual(outcome(lines, 16, 3), ("replayed", CAUSE_NOT_READY))
+        self.assertEqual(outcome(lines, 20, 2)[0], "delivered")
+        self.assertEqual(outcome(lines, 22, 0), ("delivered", [0x600D, 0]))
+        self.assertEqual(outcome(lines, 28, 1), ("delivered", [0x600D, 0]))
+        self.assertEqual(model.counters["protocol"], 0)
+        self.assertEqual(model.lane_error, [0] * 6)
+
+    def test_cancel_edges(self):
+        destination = tag(2, 6)
+        self.deny_producer(10, destination)
+
+        # a tag sampled on the replay edge is still taken
+        self.stimulus.result(13, destination, 0x1111)
+        self.stimulus.issue(11, 0, 0x50, [(destination, 1)])
+
+        # a tag sampled on the edge that names the register again is dropped
+        self.reissue_producer(20, destination)
+        self.stimulus.result(20, destination, 0x2222)
+        self.stimulus.issue(18, 0, 0x51, [(destination, 1)])
+        self.stimulus.result(24, destination, 0x3333)
+        self.stimulus.issue(22, 1, 0x52, [(destination, 1)])
+
+        lines, _ = run_open(self.stimulus, 2)
+        self.assertEqual(outcome(lines, 11, 0), ("delivered", [0x1111, 0]))
+        self.assertEqual(outcome(lines, 18, 0), ("replayed", CAUSE_BYPASS_MISS))
+        self.assertEqual(outcome(lines, 22, 1), ("delivered", [0x3333, 0]))
+
+    def test_core_reset_clears_cancel(self):
+        destination = tag(2, 6)
+        self.deny_producer(10, destination)
+        self.stimulus.reset(16, 17)
+        self.stimulus.result(20, destination, 0x4444)
+        self.stimulus.issue(19, 0, 0x50, [(destination, 1)])
+        self.stimulus.issue(24, 1, 0x51, [(destination, 0)])
+        lines, _ = run_open(self.stimulus, 2)
+        self.assertEqual(outcome(lines, 10, 2), ("replayed", CAUSE_DENIED))
+        self.assertEqual(outcome(lines, 19, 0), ("delivered", [0x4444, 0]))
+        self.assertEqual(outcome(lines, 24, 1), ("delivered", [0x4444, 0]))
+
     def test_lookup_on_training_edge_reads_old_value(self):
         producer = tag(0, 12)
         self.stimulus.result(12, producer, 5)

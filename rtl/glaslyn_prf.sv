@@ -97,6 +97,7 @@ module glaslyn_prf
   logic [LANES*ENTRY_WIDTH-1:0]     held_entry;
   logic [LANES*DATA_WIDTH-1:0]      held_data;
   logic [LANES-1:0]                 result_wrong;
+  logic [LANES-1:0]                 result_cancelled;
   logic [SOURCES-1:0]               bypass_hit;
   logic [SOURCES-1:0]               operand_load;
 
@@ -200,6 +201,7 @@ module glaslyn_prf
     .res_tag_valid  (res_tag_valid),
     .res_tag        (res_tag),
     .res_data       (res_data),
+    .result_cancelled (result_cancelled),
     .request_valid  (request_valid),
     .request_tag    (request_tag),
     .read_valid     (read_valid),
@@ -226,6 +228,7 @@ module glaslyn_prf
     .iss_valid            (iss_valid),
     .iss_dst_valid        (iss_dst_valid),
     .iss_dst_tag          (iss_dst_tag),
+    .res_tag              (res_tag),
     .write_enable         (write_enable),
     .write_address        (write_address),
     .request_valid        (request_valid),
@@ -242,6 +245,7 @@ module glaslyn_prf
     .write_through        (write_through),
     .bypass_hit           (bypass_hit),
     .result_wrong         (result_wrong),
+    .result_cancelled     (result_cancelled),
     .read_valid           (read_valid),
     .operand_load         (operand_load),
     .opd_valid            (opd_valid),

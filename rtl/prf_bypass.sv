@@ -12,6 +12,7 @@ module prf_bypass
   input  logic [LANES-1:0]                 res_tag_valid,
   input  logic [LANES*TAG_WIDTH-1:0]       res_tag,
   input  logic [LANES*DATA_WIDTH-1:0]      res_data,
+  input  logic [LANES-1:0]                 result_cancelled,
 
   input  logic [SLOTS-1:0]                 request_valid,
   input  logic [SOURCES*TAG_WIDTH-1:0]     request_tag,
@@ -41,16 +42,20 @@ module prf_bypass
   logic [LANES-1:0]       result_valid_q;
   logic [LANES-1:0]       result_wrong_q;
   logic [ENTRY_WIDTH-1:0] result_entry_q [LANES];
+  logic [LANES-1:0]       own_bank;
   logic [LANES-1:0]       live_valid;
 
+  // A tag of a cancelled register is dropped, and is no protocol error
   always_comb begin
-    for (int k = 0; k < LANES; k++)
-      live_valid[k] = res_tag_valid[k] & (res_tag[k*TAG_WIDTH+ENTRY_WIDTH +: BANK_WIDTH] == BANK_WIDTH'(k));
+    for (int k = 0; k < LANES; k++) begin
+      own_bank[k]   = res_tag[k*TAG_WIDTH+ENTRY_WIDTH +: BANK_WIDTH] == BANK_WIDTH'(k);
+      live_valid[k] = res_tag_valid[k] & own_bank[k] & ~result_cancelled[k];
+    end
   end
 
   always_ff @(posedge clock) begin
     result_valid_q <= {LANES{~reset}} & live_valid;
-    result_wrong_q <= {LANES{~reset}} & res_tag_valid & ~live_valid;
+    result_wrong_q <= {LANES{~reset}} & res_tag_valid & ~own_bank;
   end
 
   for (genvar k = 0; k < LANES; k++) begin : gen_result

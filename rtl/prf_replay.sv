@@ -12,6 +12,7 @@ module prf_replay
   input  logic [SLOTS-1:0]                 iss_valid,
   input  logic [SLOTS-1:0]                 iss_dst_valid,
   input  logic [SLOTS*TAG_WIDTH-1:0]       iss_dst_tag,
+  input  logic [LANES*TAG_WIDTH-1:0]       res_tag,
   input  logic [LANES-1:0]                 write_enable,
   input  logic [LANES*ENTRY_WIDTH-1:0]     write_address,
 
@@ -30,6 +31,8 @@ module prf_replay
   input  logic [SOURCES-1:0]               write_through,
   input  logic [SOURCES-1:0]               bypass_hit,
   input  logic [LANES-1:0]                 result_wrong,
+
+  output logic [LANES-1:0]                 result_cancelled,
 
   output logic [SLOTS-1:0]                 read_valid,
   output logic [SOURCES-1:0]               operand_load,
@@ -68,6 +71,14 @@ module prf_replay
     assign written[b] = '0;
   end
 
+  // Destinations in the op's own bank
+  logic [SLOTS-1:0]       destination_valid;
+
+  always_comb
+    for (int i = 0; i < SLOTS; i++)
+      destination_valid[i] = iss_valid[i] & iss_dst_valid[i]
+                           & (iss_dst_tag[i*TAG_WIDTH+ENTRY_WIDTH +: BANK_WIDTH] == BANK_WIDTH'(i));
+
   // The clear comes from the issue pins and wins over a set on the same edge.
   for (genvar b = 0; b < BANKS; b++) begin : gen_scoreboard
     logic                 clear_valid;
@@ -75,8 +86,7 @@ module prf_replay
     logic [ENTRIES-1:0]   set;
     logic                 scoreboard_clock;
 
-    assign clear_valid = iss_valid[b] & iss_dst_valid[b]
-                       & (iss_dst_tag[b*TAG_WIDTH+ENTRY_WIDTH +: BANK_WIDTH] == BANK_WIDTH'(b));
+    assign clear_valid = destination_valid[b];
 
     always_comb
       for (int e = 0; e < ENTRIES; e++) begin
@@ -103,6 +113,33 @@ module prf_replay
   end
 
   // -----------------------------------------------------------------------------
+  // IS: destinations captured for the outcome
+  // -----------------------------------------------------------------------------
+
+  logic [SLOTS-1:0]       request_dst_valid;
+  logic [ENTRY_WIDTH-1:0] request_dst_entry [SLOTS];
+
+  always_ff @(posedge clock)
+    request_dst_valid <= {SLOTS{~reset}} & destination_valid;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_issue_slot
+    logic                   issue_clock;
+    logic [ENTRY_WIDTH-1:0] entry_q;
+
+    prf_clock_gate u_issue_gate (
+      .clock       (clock),
+      .enable      (iss_valid[k]),
+      .test_enable (test_enable),
+      .gated_clock (issue_clock)
+    );
+
+    always_ff @(posedge issue_clock)
+      entry_q <= iss_dst_tag[k*TAG_WIDTH +: ENTRY_WIDTH];
+
+    assign request_dst_entry[k] = entry_q;
+  end
+
+  // -----------------------------------------------------------------------------
   // AR: scoreboard read into the read stage
   // -----------------------------------------------------------------------------
 
@@ -121,6 +158,8 @@ module prf_replay
   logic [SOURCES-1:0]     read_source_valid;
   logic [SOURCES-1:0]     read_bypass;
   logic [SOURCES-1:0]     read_written;
+  logic [SLOTS-1:0]       read_dst_valid;
+  logic [ENTRY_WIDTH-1:0] read_dst_entry [SLOTS];
 
   always_ff @(posedge clock)
     read_valid_q <= {SLOTS{~reset}} & request_valid;
@@ -142,6 +181,8 @@ module prf_replay
     logic [1:0]              source_valid_q;
     logic [1:0]              bypass_q;
     logic [1:0]              written_q;
+    logic                    dst_valid_q;
+    logic [ENTRY_WIDTH-1:0]  dst_entry_q;
 
     always_ff @(posedge read_clock) begin
       granted_q      <= granted[k];
@@ -151,6 +192,8 @@ module prf_replay
       source_valid_q <= request_source_valid[2*k +: 2];
       bypass_q       <= request_bypass[2*k +: 2];
       written_q      <= source_written[2*k +: 2];
+      dst_valid_q    <= request_dst_valid[k];
+      dst_entry_q    <= request_dst_entry[k];
     end
 
     assign read_granted[k]                       = granted_q;
@@ -160,6 +203,8 @@ module prf_replay
     assign read_source_valid[2*k +: 2]           = source_valid_q;
     assign read_bypass[2*k +: 2]                 = bypass_q;
     assign read_written[2*k +: 2]                = written_q;
+    assign read_dst_valid[k]                     = dst_valid_q;
+    assign read_dst_entry[k]                     = dst_entry_q;
   end
 
   assign read_valid = read_valid_q;
@@ -177,6 +222,8 @@ module prf_replay
   logic [SOURCES-1:0]     select_bypass;
   logic [SOURCES-1:0]     select_port;
   logic [SOURCES-1:0]     select_file_ok;
+  logic [SLOTS-1:0]       select_dst_valid;
+  logic [ENTRY_WIDTH-1:0] select_dst_entry [SLOTS];
 
   always_ff @(posedge clock)
     select_valid <= {SLOTS{~reset}} & read_valid_q;
@@ -199,6 +246,8 @@ module prf_replay
     logic [1:0]              bypass_q;
     logic [1:0]              port_q;
     logic [1:0]              file_ok_q;
+    logic                    dst_valid_q;
+    logic [ENTRY_WIDTH-1:0]  dst_entry_q;
 
     always_ff @(posedge select_clock) begin
       granted_q      <= read_granted[k];
@@ -209,6 +258,8 @@ module prf_replay
       bypass_q       <= read_bypass[2*k +: 2];
       port_q         <= source_port[2*k +: 2];
       file_ok_q      <= source_port[2*k +: 2] & (read_written[2*k +: 2] | write_through[2*k +: 2]);
+      dst_valid_q    <= read_dst_valid[k];
+      dst_entry_q    <= read_dst_entry[k];
     end
 
     assign select_granted[k]                       = granted_q;
@@ -219,6 +270,8 @@ module prf_replay
     assign select_bypass[2*k +: 2]                 = bypass_q;
     assign select_port[2*k +: 2]                   = port_q;
     assign select_file_ok[2*k +: 2]                = file_ok_q;
+    assign select_dst_valid[k]                     = dst_valid_q;
+    assign select_dst_entry[k]                     = dst_entry_q;
   end
 
   // -----------------------------------------------------------------------------
@@ -253,6 +306,45 @@ module prf_replay
       operand_load[2*i+1] = deliver[i] & select_source_valid[2*i+1] & ~reset;
       train[i]            = select_valid[i] & ~select_reissue[i];
     end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Cancelled results
+  // -----------------------------------------------------------------------------
+
+  // A one-cycle lane sends its result tag before it can see opd_valid, so a replayed
+  // producer's tag still comes. Its register is cancelled from the OS edge until an
+  // op names it again, and the result port drops tags that name it. The tag is read
+  // against the cancel bits of the edge before, as the clear wins on its own edge.
+  for (genvar b = 0; b < BANKS; b++) begin : gen_cancel
+    logic                 cancel_valid;
+    logic [ENTRIES-1:0]   clear;
+    logic [ENTRIES-1:0]   set;
+    logic                 cancel_clock;
+    logic [ENTRIES-1:0]   cancelled_q;
+
+    assign cancel_valid = replay[b] & select_dst_valid[b];
+
+    always_comb
+      for (int e = 0; e < ENTRIES; e++) begin
+        clear[e] = destination_valid[b] & (iss_dst_tag[b*TAG_WIDTH +: ENTRY_WIDTH] == ENTRY_WIDTH'(e));
+        set[e]   = cancel_valid & (select_dst_entry[b] == ENTRY_WIDTH'(e));
+      end
+
+    prf_clock_gate u_cancel_gate (
+      .clock       (clock),
+      .enable      (reset | destination_valid[b] | cancel_valid),
+      .test_enable (test_enable),
+      .gated_clock (cancel_clock)
+    );
+
+    always_ff @(posedge cancel_clock)
+      if (reset)
+        cancelled_q <= '0;
+      else
+        cancelled_q <= (cancelled_q | set) & ~clear;
+
+    assign result_cancelled[b] = cancelled_q[res_tag[b*TAG_WIDTH +: ENTRY_WIDTH]];
   end
 
   // -----------------------------------------------------------------------------

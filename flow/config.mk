@@ -47,11 +47,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# 2:1 die. The core is sized for 48% at routing from the placement at HELD_STAGES = 1:
-# 6,920 um2 of scanned cells with taps, 10% for the tree and hold repair, and 2,809 um2
-# of macros, over 3,866 sites by 386 rows (208.764 x 104.220 um).
-export DIE_AREA  = 0 0 212.760 106.380
-export CORE_AREA = 1.998 1.080 210.762 105.300
+# 2:1 die, fixed at RTL freeze. The core is sized for 48% from the globally routed
+# R09: 7,496 um2 of cells and 2,809 um2 of macros over 3,836 sites by 383 rows
+# (207.144 x 103.410 um).
+export DIE_AREA  = 0 0 211.140 105.570
+export CORE_AREA = 1.998 1.080 209.142 104.490
 
 # Pins are placed with the floorplan, so global placement sees them from the start
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
@@ -59,8 +59,8 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
-# Rows stop 1.08 um from a macro. The side channels are 25 um wide, well over the 14 um
-# below which a row gets no tap.
+# Rows stop 1.08 um from a macro. The channels between facing copies are 17.78 um,
+# so their rows, 15.6 um wide, are over the 14 um below which a row gets no tap.
 export MACRO_PLACE_HALO   = 1.08 1.08
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# macros.tcl: register file macro rows
+# macros.tcl: register file macro row
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -29,66 +29,94 @@ if {[dict size $macros] != 6} {
 }
 
 # -----------------------------------------------------------------------------
-# Rows
+# Row height
 # -----------------------------------------------------------------------------
 
-# Turned, a macro is 28 um wide and 8.36 um high. The six banks stand side by side from
-# west to east, centred in x. The lower row (copy 0, R90) has its pins facing south, the upper row
-# (copy 1, R270) facing north, one placement row above it.
+# Every signal pin is an M4 stub on one long edge, 0.096 um apart, and the macro
+# cannot be turned in a FinFET process. Only R0 and MY leave the pins at the height
+# of the abstract, so the row is placed where the pins fall on the M4 tracks: one
+# placement row in eight (2.16 um) does. The row is centred on the core and moved
+# to the nearest such row.
 set master       [[dict get $macros 0 0] getMaster]
-set macro_width  [$master getHeight]
-set macro_height [$master getWidth]
-set macro_rows   [expr {int(ceil(double($macro_height) / $row_height))}]
+set macro_width  [$master getWidth]
+set macro_height [$master getHeight]
 
-# South band of 195 rows (52.7 um) for the bit slices, north band 40 um,
-# so the die centre falls on the lower macro row
-set south_rows 195
+set track_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_y      [$track_grid getGridY]
+set track_first  [lindex $track_y 0]
+set track_pitch  [expr {[lindex $track_y 1] - $track_first}]
 
-# The turned macros' pins lie on M4 along their south or north edge, and the router reaches
-# them only from M5 tracks above. Banks are therefore a whole number of sites and of M5
-# tracks apart (28.080 um, 0.432 um being the least common step), and each macro is then
-# moved east by less than one track so that its pins fall on the M5 tracks. Placed on
-# sites alone, 11 of the 12 macros had every pin off the tracks, and detailed routing
-# could not reach them (DRT-0255).
-set track_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set track_x     [$track_grid getGridX]
-set track_first [lindex $track_x 0]
-set track_pitch [expr {[lindex $track_x 1] - $track_first}]
-for {set common $track_pitch} {$common % $site_width != 0} {incr common $track_pitch} {}
-set pitch [expr {int(ceil(double($macro_width) / $common)) * $common}]
-set span  [expr {5 * $pitch + $macro_width}]
-set x0    [expr {([$core xMin] + [$core xMax] - $span) / 2}]
-set x0    [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
-set y0    [expr {[$core yMin] + $south_rows * $row_height}]
-set y1    [expr {$y0 + $macro_rows * $row_height}]
-
-proc ::track_shift {inst first pitch} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      set box [$iterm getBBox]
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      return [expr {(($first - $centre) % $pitch + $pitch) % $pitch}]
-    }
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set box [$mterm getBBox]
+    set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
   }
-  return 0
 }
 
+proc ::off_track {y first pitch} {
+  return [expr {(($y - $first) % $pitch + $pitch) % $pitch}]
+}
+
+set centre_row [expr {round((([$core yMin] + [$core yMax] - $macro_height) / 2.0 - [$core yMin]) / $row_height)}]
+for {set step 0} {$step < 8} {incr step} {
+  set y [expr {[$core yMin] + ($centre_row + $step) * $row_height}]
+  if {[off_track [expr {$y + $pin_offset}] $track_first $track_pitch] == 0} {
+    break
+  }
+  set y [expr {[$core yMin] + ($centre_row - $step) * $row_height}]
+  if {[off_track [expr {$y + $pin_offset}] $track_first $track_pitch] == 0} {
+    break
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Bank pairs
+# -----------------------------------------------------------------------------
+
+# The two copies of a bank face each other across a channel, copy 0 (MY) with its
+# pins east and copy 1 (R0) with its pins west, so the write data, write address
+# and enable of the bank come up one channel to both copies. Neighbouring pairs
+# stand back to back. The six pairs share the core width in whole sites, which
+# leaves each channel 17.78 um wide and puts the outer macros on the core edge.
+set macro_sites [expr {($macro_width + $site_width - 1) / $site_width}]
+set core_sites  [expr {([$core xMax] - [$core xMin]) / $site_width}]
+set pair_sites  [expr {$core_sites / 6}]
+set x0 [expr {[$core xMin] + (($core_sites - 6 * $pair_sites) / 2) * $site_width}]
+
 for {set bank 0} {$bank < 6} {incr bank} {
-  set x [expr {$x0 + $bank * $pitch}]
-  foreach {copy y orientation} [list 0 $y0 R90 1 $y1 R270] {
+  set x [expr {$x0 + $bank * $pair_sites * $site_width}]
+  set copy_x [list $x [expr {$x + ($pair_sites - $macro_sites) * $site_width}]]
+  foreach copy {0 1} orientation {MY R0} {
     set inst [dict get $macros $bank $copy]
     place_macro -macro_name [$inst getName] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -location [list [expr {[lindex $copy_x $copy] / double($dbu)}] [expr {$y / double($dbu)}]] \
       -orientation $orientation -exact
-    set shift [track_shift $inst $track_first $track_pitch]
-    if {$shift != 0} {
-      $inst setPlacementStatus PLACED
-      lassign [$inst getLocation] placed_x placed_y
-      $inst setLocation [expr {$placed_x + $shift}] $placed_y
-    }
-    if {[track_shift $inst $track_first $track_pitch] != 0} {
-      utl::error FLW 4 "[$inst getName]: pins still off the M5 tracks"
-    }
     $inst setPlacementStatus FIRM
   }
 }
+
+# -----------------------------------------------------------------------------
+# Pin tracks
+# -----------------------------------------------------------------------------
+
+set off 0
+dict for {bank copies} $macros {
+  dict for {copy inst} $copies {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[off_track [expr {([$box yMin] + [$box yMax]) / 2}] $track_first $track_pitch] != 0} {
+        utl::warn FLW 5 "[$inst getName]/[[$iterm getMTerm] getName] off the M4 tracks"
+        incr off
+      }
+    }
+  }
+}
+if {$off != 0} {
+  utl::error FLW 4 "$off macro pins off the M4 tracks"
+}
+utl::info FLW 6 "macro row at y [expr {$y / double($dbu)}] um, channels\
+  [expr {(($pair_sites - $macro_sites) * $site_width - $macro_width) / double($dbu)}] um"

@@ -46,8 +46,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grid
 # -----------------------------------------------------------------------------
 
-# Turned macros have their M4 supply stripes upright, parallel to the M5 straps,
-# so they are joined to the M6 straps above by stacked vias
-define_pdn_grid -name macros -macro -cells fakeregfile_64x64 -orient {R90 R270 MXR90 MYR90} \
+# Upright macros bring their supply on M4 stripes that run east to west across the
+# macro, so the M5 straps that pass over them take them with a via each
+define_pdn_grid -name macros -macro -cells fakeregfile_64x64 -orient {R0 MY} \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M6}
+add_pdn_connect -grid macros -layers {M4 M5}

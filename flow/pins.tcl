@@ -146,9 +146,12 @@ place_along $south south M5 $margin [expr {$die_width - $margin}]
 # West: rename lookup, beside the predictor in the north band
 # -----------------------------------------------------------------------------
 
+# The outer macros stand on the core's west and east edges up to 0.64 of the die
+# height, so the side pins start above them or end below them
+
 set west [concat [pin_bus ren_valid] [pin_bus ren_pidx] [pin_bus prd_valid] [pin_bus prd_bypass]]
 
-place_along $west west M4 [expr {$die_height * 0.60}] [expr {$die_height - $margin}]
+place_along $west west M4 [expr {$die_height * 0.66}] [expr {$die_height - $margin}]
 
 # -----------------------------------------------------------------------------
 # East: AHB-Lite and fabric clock in the north band, scan below
@@ -160,5 +163,5 @@ set bus [concat [pin_bus fab_clk] [pin_bus fab_rst_n] [pin_bus ahb_hsel] [pin_bu
                 [pin_bus ahb_hrdata] [pin_bus ahb_hreadyout] [pin_bus ahb_hresp]]
 set scan [concat [pin_bus scan_en] [pin_bus scan_in] [pin_bus scan_out]]
 
-place_along $bus  east M4 [expr {$die_height * 0.55}] [expr {$die_height - $margin}]
-place_along $scan east M4 [expr {$die_height * 0.15}] [expr {$die_height * 0.40}]
+place_along $bus  east M4 [expr {$die_height * 0.66}] [expr {$die_height - $margin}]
+place_along $scan east M4 [expr {$die_height * 0.10}] [expr {$die_height * 0.33}]

@@ -27,6 +27,9 @@ SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS    = ("M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
 
+# Upright only, the two copies of a bank with their pins toward each other
+COPY_ORIENT = {0: ("MY", "east"), 1: ("R0", "west")}
+
 PIN_SIDES = [
     (r"^(iss_|rpl_|core_clk$|core_rst_n$)", "north"),
     (r"^(res_|opd_)", "south"),
@@ -103,6 +106,8 @@ puts $out "\"die\": [box [$block getDieArea]],"
 puts $out "\"core\": [box [$block getCoreArea]],"
 set tech [ord::get_db_tech]
 puts $out "\"grid\": [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}],"
+set tracks [$block findTrackGrid [$tech findLayer M4]]
+puts $out "\"m4_tracks\": \[[lindex [$tracks getGridY] 0],[expr {[lindex [$tracks getGridY] 1] - [lindex [$tracks getGridY] 0]}]\],"
 
 set rows {}
 foreach row [$block getRows] {
@@ -125,7 +130,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock]} {
-    lappend macros "\{\"name\": [q [$inst getName]], \"master\": [q $name], \"orient\": [q [$inst getOrient]], \"status\": [q [$inst getPlacementStatus]], \"origin\": \[[join [$inst getOrigin] ,]\], \"box\": [box [$inst getBBox]]\}"
+    set macro_pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend macro_pins [box [$iterm getBBox]]
+      }
+    }
+    lappend macros "\{\"name\": [q [$inst getName]], \"master\": [q $name], \"orient\": [q [$inst getOrient]], \"status\": [q [$inst getPlacementStatus]], \"origin\": \[[join [$inst getOrigin] ,]\], \"box\": [box [$inst getBBox]], \"pins\": \[[join $macro_pins ,]\]\}"
     continue
   }
   set area [expr {wide([$master getWidth]) * [$master getHeight]}]
@@ -294,6 +305,7 @@ def check_macros(data, settings, report):
     dbu = data["dbu"]
     core = data["core"]
     grid = data["grid"]
+    track_first, track_pitch = data["m4_tracks"]
     macros = [m for m in data["macros"] if m["master"] == MACRO_MASTER]
     report.check(len(macros) == 2 * BANKS, f"{2 * BANKS} register file macros", f"{len(macros)} found")
 
@@ -308,37 +320,41 @@ def check_macros(data, settings, report):
     rows = data["rows"]
     site_width = rows[0][1] if rows else 1
     row_height = rows[0][2] if rows else 1
-    wanted = {0: "R90", 1: "R270"}
     for (bank, copy), macro in sorted(by_bank.items()):
         box = macro["box"]
         label = f"bank {bank} copy {copy}"
-        report.check(macro["orient"] == wanted[copy], f"{label} turned {wanted[copy]} (pins face "
-                     f"{'south' if copy == 0 else 'north'})", macro["orient"])
+        wanted, side = COPY_ORIENT[copy]
+        report.check(macro["orient"] == wanted, f"{label} upright {wanted} (pins face {side})", macro["orient"])
         report.check(macro["status"] in ("FIRM", "LOCKED", "COVER"), f"{label} fixed", macro["status"])
-        # In x a macro follows the M5 tracks of its pins rather than the sites
         on_grid = all(value % grid == 0 for value in box)
+        on_sites = (box[0] - core[0]) % site_width == 0
         on_rows = (box[1] - core[1]) % row_height == 0
-        report.check(on_grid and on_rows, f"{label} on the manufacturing grid and placement rows",
+        report.check(on_grid and on_sites and on_rows, f"{label} on the manufacturing grid, sites and rows",
                      f"({box[0] / dbu:.3f}, {box[1] / dbu:.3f})")
         inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
         report.check(inside, f"{label} inside the core")
 
-    if len(by_bank) == 2 * BANKS:
-        lower = [by_bank[(bank, 0)]["box"] for bank in range(BANKS)]
-        upper = [by_bank[(bank, 1)]["box"] for bank in range(BANKS)]
-        order = all(lower[b][0] < lower[b + 1][0] and upper[b][0] < upper[b + 1][0] for b in range(BANKS - 1))
-        report.check(order, "banks 0 to 5 from west to east")
-        aligned = all(abs(lower[b][0] - upper[b][0]) < site_width for b in range(BANKS))
-        stacked = all(lower[b][3] <= upper[b][1] and upper[b][1] - lower[b][3] < row_height for b in range(BANKS))
-        same_row = len({box[1] for box in lower}) == 1 and len({box[1] for box in upper}) == 1
-        report.check(aligned and stacked and same_row, "two abutted rows, copy 0 below copy 1")
+        pins = macro["pins"]
+        off = [pin for pin in pins if ((pin[1] + pin[3]) // 2 - track_first) % track_pitch != 0]
+        report.check(bool(pins) and not off, f"{label} pins on the M4 tracks",
+                     f"{len(off)} of {len(pins)} off" if off or not pins else f"{len(pins)} pins")
+        edge = box[2] if side == "east" else box[0]
+        astray = [pin for pin in pins if not pin[0] <= edge <= pin[2]]
+        report.check(bool(pins) and not astray, f"{label} pins on its {side} edge",
+                     f"{len(astray)} elsewhere" if astray else "")
 
-        # Gaps beside the macro rows: too narrow for a row between two halos (abutted), at least
-        # the channel width, or blocked
+    if len(by_bank) == 2 * BANKS:
+        boxes = [by_bank[(bank, copy)]["box"] for bank in range(BANKS) for copy in (0, 1)]
+        order = all(a[2] <= b[0] for a, b in zip(boxes, boxes[1:]))
+        same_row = len({box[1] for box in boxes}) == 1
+        report.check(order and same_row, "one row, banks 0 to 5 west to east, copy 0 west of copy 1")
+
+        # Gaps between macros and beside the row: too narrow for a row between two halos
+        # (abutted), at least the channel width, or blocked. The copies of a bank face
+        # each other across a channel with rows.
         halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0")) * dbu
-        spans = sorted((box[0], box[2]) for box in lower + upper)
-        band = (min(b[1] for b in lower), max(b[3] for b in upper))
-        edges = [core[0]] + [edge for span in spans for edge in span] + [core[2]]
+        band = (min(b[1] for b in boxes), max(b[3] for b in boxes))
+        edges = [core[0]] + [edge for box in boxes for edge in (box[0], box[2])] + [core[2]]
         gaps = []
         for start, end in zip(edges[0::2], edges[1::2]):
             if end - start >= 2 * halo_x + site_width:
@@ -349,15 +365,34 @@ def check_macros(data, settings, report):
                 narrow.append(f"{(end - start) / dbu:.2f} um at x {start / dbu:.2f}")
         report.check(not narrow, f"channels beside macros at least {MIN_CHANNEL_UM:.0f} um or blocked",
                      ", ".join(narrow) or ", ".join(f"{(e - s) / dbu:.1f} um" for s, e in gaps))
+        facing = all(
+            any(s == by_bank[(bank, 0)]["box"][2] and e == by_bank[(bank, 1)]["box"][0] for s, e in gaps)
+            for bank in range(BANKS))
+        report.check(facing, "copies of each bank face each other across a channel")
 
         halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0")) * dbu
         intruders = 0
         for _, cell in data["cells"]:
-            for box in lower + upper:
+            for box in boxes:
                 if overlaps(cell, [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y]):
                     intruders += 1
                     break
         report.check(intruders == 0, "no cell inside a macro halo", f"{intruders} cells")
+
+        # A side pin beside a macro on the core edge has no room for its buffer
+        keep_out = [band[0] - halo_y, band[1] + halo_y]
+        beside = []
+        for pin in data["pins"]:
+            if pin["use"] in ("POWER", "GROUND") or not pin["boxes"]:
+                continue
+            pin_box = pin["boxes"][0]
+            side = side_of(pin_box, data["die"])
+            ends = [b for b in boxes if (side == "west" and b[0] - core[0] < halo_x)
+                    or (side == "east" and core[2] - b[2] < halo_x)]
+            if ends and pin_box[1] < keep_out[1] and pin_box[3] > keep_out[0]:
+                beside.append(pin["name"])
+        report.check(not beside, "no side pin beside a macro on the core edge",
+                     ", ".join(beside[:5]) + (" ..." if len(beside) > 5 else ""))
 
 
 def check_pins(data, report):

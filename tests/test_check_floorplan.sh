@@ -31,13 +31,16 @@ expect() {
 # -----------------------------------------------------------------------------
 
 python3 scripts/check_floorplan.py --odb "$odb" --config flow/config.mk > "$work/good.log"
-expect "$work/good.log" pass "bank 2 copy 0 turned R90"
+expect "$work/good.log" pass "bank 2 copy 0 upright MY (pins face east)"
+expect "$work/good.log" pass "bank 2 copy 0 pins on the M4 tracks"
+expect "$work/good.log" pass "copies of each bank face each other across a channel"
 expect "$work/good.log" pass "pin sides by interface"
 expect "$work/good.log" pass "every flop on a chain"
 expect "$work/good.log" pass "signal routing up to M7"
 
 # -----------------------------------------------------------------------------
-# Mutated copy: one macro unturned, one operand pin on the north edge, one chain cut
+# Mutated copy: one macro turned R90, one moved up a row, one operand pin on the
+# north edge, one chain cut
 # -----------------------------------------------------------------------------
 
 cat > "$work/mutate.tcl" <<TCL
@@ -46,7 +49,13 @@ set block [ord::get_db_block]
 foreach inst [\$block getInsts] {
   if {[string match {gen_bank?2?.u_bank.u_copy0.u_macro} [string map {\\\\ {}} [\$inst getName]]]} {
     \$inst setPlacementStatus PLACED
-    \$inst setOrient R0
+    \$inst setOrient R90
+    \$inst setPlacementStatus FIRM
+  }
+  if {[string match {gen_bank?4?.u_bank.u_copy1.u_macro} [string map {\\\\ {}} [\$inst getName]]]} {
+    lassign [\$inst getLocation] x y
+    \$inst setPlacementStatus PLACED
+    \$inst setLocation \$x [expr {\$y + 270}]
     \$inst setPlacementStatus FIRM
   }
 }
@@ -71,7 +80,9 @@ openroad -no_init -no_splash -exit -threads 1 "$work/mutate.tcl" > "$work/mutate
 
 python3 scripts/check_floorplan.py --odb "$work/mutated.odb" --config flow/config.mk > "$work/bad.log"
 status=$?
-expect "$work/bad.log" FAIL "bank 2 copy 0 turned R90"
+expect "$work/bad.log" FAIL "bank 2 copy 0 upright MY (pins face east)"
+expect "$work/bad.log" FAIL "bank 2 copy 0 pins on its east edge"
+expect "$work/bad.log" FAIL "bank 4 copy 1 pins on the M4 tracks"
 expect "$work/bad.log" FAIL "pin sides by interface"
 expect "$work/bad.log" FAIL "every flop on a chain"
 if [ $status -eq 0 ]; then

@@ -19,7 +19,10 @@ foreach file $::env(POWER_MACRO_LIBS) {
 
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(POWER_SPEF)
+if {$::env(POWER_SPEF) ne "none"} {
+  read_spef $::env(POWER_SPEF)
+}
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+report_activity_annotation
 report_power -digits 6

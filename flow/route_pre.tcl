@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route_pre.tcl: scan output buffers at their pins
+# route_pre.tcl: scan output buffers and transition margin
 # -----------------------------------------------------------------------------
 
 # Chains are stitched after the port buffers exist, so a chain in the west
@@ -40,3 +40,12 @@ utl::info FLW 40 "$count scan output buffers"
 
 global_connect
 detailed_placement
+
+# -----------------------------------------------------------------------------
+# Transition margin
+# -----------------------------------------------------------------------------
+
+# Global routing of R09 left 26 pins over the 100 ps limit, the sign-off run of
+# its detailed routing (R10) 435. Repair after global routing therefore aims
+# 20% under the limit.
+set ::env(SLEW_MARGIN) 20

@@ -97,7 +97,8 @@ module glaslyn_prf
   logic [LANES*ENTRY_WIDTH-1:0]     held_entry;
   logic [LANES*DATA_WIDTH-1:0]      held_data;
   logic [LANES-1:0]                 result_wrong;
-  logic [LANES-1:0]                 result_cancelled;
+  logic [SLOTS-1:0]                 replayed_valid;
+  logic [SLOTS*ENTRY_WIDTH-1:0]     replayed_entry;
   logic [SOURCES-1:0]               bypass_hit;
   logic [SOURCES-1:0]               operand_load;
 
@@ -201,7 +202,8 @@ module glaslyn_prf
     .res_tag_valid  (res_tag_valid),
     .res_tag        (res_tag),
     .res_data       (res_data),
-    .result_cancelled (result_cancelled),
+    .replayed_valid (replayed_valid),
+    .replayed_entry (replayed_entry),
     .request_valid  (request_valid),
     .request_tag    (request_tag),
     .read_valid     (read_valid),
@@ -228,7 +230,6 @@ module glaslyn_prf
     .iss_valid            (iss_valid),
     .iss_dst_valid        (iss_dst_valid),
     .iss_dst_tag          (iss_dst_tag),
-    .res_tag              (res_tag),
     .write_enable         (write_enable),
     .write_address        (write_address),
     .request_valid        (request_valid),
@@ -245,7 +246,8 @@ module glaslyn_prf
     .write_through        (write_through),
     .bypass_hit           (bypass_hit),
     .result_wrong         (result_wrong),
-    .result_cancelled     (result_cancelled),
+    .replayed_valid       (replayed_valid),
+    .replayed_entry       (replayed_entry),
     .read_valid           (read_valid),
     .operand_load         (operand_load),
     .opd_valid            (opd_valid),

@@ -12,7 +12,8 @@ module prf_bypass
   input  logic [LANES-1:0]                 res_tag_valid,
   input  logic [LANES*TAG_WIDTH-1:0]       res_tag,
   input  logic [LANES*DATA_WIDTH-1:0]      res_data,
-  input  logic [LANES-1:0]                 result_cancelled,
+  input  logic [LANES-1:0]                 replayed_valid,
+  input  logic [LANES*ENTRY_WIDTH-1:0]     replayed_entry,
 
   input  logic [SLOTS-1:0]                 request_valid,
   input  logic [SOURCES*TAG_WIDTH-1:0]     request_tag,
@@ -42,20 +43,23 @@ module prf_bypass
   logic [LANES-1:0]       result_valid_q;
   logic [LANES-1:0]       result_wrong_q;
   logic [ENTRY_WIDTH-1:0] result_entry_q [LANES];
-  logic [LANES-1:0]       own_bank;
   logic [LANES-1:0]       live_valid;
+  logic [LANES-1:0]       live_dropped;
 
-  // A tag of a cancelled register is dropped, and is no protocol error
+  // The tag of a producer replayed at the edge before is dropped, and is no
+  // protocol error. The live compare below checks the source against the
+  // replayed destination instead, off the tag's path.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      own_bank[k]   = res_tag[k*TAG_WIDTH+ENTRY_WIDTH +: BANK_WIDTH] == BANK_WIDTH'(k);
-      live_valid[k] = res_tag_valid[k] & own_bank[k] & ~result_cancelled[k];
+      live_valid[k]   = res_tag_valid[k] & (res_tag[k*TAG_WIDTH+ENTRY_WIDTH +: BANK_WIDTH] == BANK_WIDTH'(k));
+      live_dropped[k] = replayed_valid[k]
+                      & (res_tag[k*TAG_WIDTH +: ENTRY_WIDTH] == replayed_entry[k*ENTRY_WIDTH +: ENTRY_WIDTH]);
     end
   end
 
   always_ff @(posedge clock) begin
-    result_valid_q <= {LANES{~reset}} & live_valid;
-    result_wrong_q <= {LANES{~reset}} & res_tag_valid & ~own_bank;
+    result_valid_q <= {LANES{~reset}} & live_valid & ~live_dropped;
+    result_wrong_q <= {LANES{~reset}} & res_tag_valid & ~live_valid;
   end
 
   for (genvar k = 0; k < LANES; k++) begin : gen_result
@@ -184,6 +188,7 @@ module prf_bypass
   // tag, or in held stage j-1.
   logic [LANES-1:0]       early_valid [CHOICES];
   logic [ENTRY_WIDTH-1:0] early_entry [CHOICES][LANES];
+  logic [LANES-1:0]       source_dropped [SOURCES];
   logic [CHOICES-1:0]     match       [SOURCES][LANES];
   logic [CHOICES-1:0]     choose      [SOURCES][LANES];
   logic [SOURCES-1:0]     hit;
@@ -203,15 +208,19 @@ module prf_bypass
     // youngest match of the source's own lane wins
     for (int x = 0; x < SOURCES; x++) begin
       hit[x] = 1'b0;
-      for (int k = 0; k < LANES; k++)
+      for (int k = 0; k < LANES; k++) begin
+        source_dropped[x][k] = replayed_valid[k]
+                             & (replayed_entry[k*ENTRY_WIDTH +: ENTRY_WIDTH] == source_entry_q[x]);
         for (int j = 0; j < CHOICES; j++) begin
-          match[x][k][j]  = source_bank_q[x][k] & early_valid[j][k] & (early_entry[j][k] == source_entry_q[x]);
+          match[x][k][j]  = source_bank_q[x][k] & early_valid[j][k] & (early_entry[j][k] == source_entry_q[x])
+                          & ~(j == 0 && source_dropped[x][k]);
           choose[x][k][j] = match[x][k][j];
           for (int m = 0; m < j; m++)
             if (match[x][k][m])
               choose[x][k][j] = 1'b0;
           hit[x] = hit[x] | match[x][k][j];
         end
+      end
     end
   end
 

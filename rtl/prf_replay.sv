@@ -12,7 +12,6 @@ module prf_replay
   input  logic [SLOTS-1:0]                 iss_valid,
   input  logic [SLOTS-1:0]                 iss_dst_valid,
   input  logic [SLOTS*TAG_WIDTH-1:0]       iss_dst_tag,
-  input  logic [LANES*TAG_WIDTH-1:0]       res_tag,
   input  logic [LANES-1:0]                 write_enable,
   input  logic [LANES*ENTRY_WIDTH-1:0]     write_address,
 
@@ -32,7 +31,8 @@ module prf_replay
   input  logic [SOURCES-1:0]               bypass_hit,
   input  logic [LANES-1:0]                 result_wrong,
 
-  output logic [LANES-1:0]                 result_cancelled,
+  output logic [SLOTS-1:0]                 replayed_valid,
+  output logic [SLOTS*ENTRY_WIDTH-1:0]     replayed_entry,
 
   output logic [SLOTS-1:0]                 read_valid,
   output logic [SOURCES-1:0]               operand_load,
@@ -309,45 +309,6 @@ module prf_replay
   end
 
   // -----------------------------------------------------------------------------
-  // Cancelled results
-  // -----------------------------------------------------------------------------
-
-  // A one-cycle lane sends its result tag before it can see opd_valid, so a replayed
-  // producer's tag still comes. Its register is cancelled from the OS edge until an
-  // op names it again, and the result port drops tags that name it. The tag is read
-  // against the cancel bits of the edge before, as the clear wins on its own edge.
-  for (genvar b = 0; b < BANKS; b++) begin : gen_cancel
-    logic                 cancel_valid;
-    logic [ENTRIES-1:0]   clear;
-    logic [ENTRIES-1:0]   set;
-    logic                 cancel_clock;
-    logic [ENTRIES-1:0]   cancelled_q;
-
-    assign cancel_valid = replay[b] & select_dst_valid[b];
-
-    always_comb
-      for (int e = 0; e < ENTRIES; e++) begin
-        clear[e] = destination_valid[b] & (iss_dst_tag[b*TAG_WIDTH +: ENTRY_WIDTH] == ENTRY_WIDTH'(e));
-        set[e]   = cancel_valid & (select_dst_entry[b] == ENTRY_WIDTH'(e));
-      end
-
-    prf_clock_gate u_cancel_gate (
-      .clock       (clock),
-      .enable      (reset | destination_valid[b] | cancel_valid),
-      .test_enable (test_enable),
-      .gated_clock (cancel_clock)
-    );
-
-    always_ff @(posedge cancel_clock)
-      if (reset)
-        cancelled_q <= '0;
-      else
-        cancelled_q <= (cancelled_q | set) & ~clear;
-
-    assign result_cancelled[b] = cancelled_q[res_tag[b*TAG_WIDTH +: ENTRY_WIDTH]];
-  end
-
-  // -----------------------------------------------------------------------------
   // Output registers
   // -----------------------------------------------------------------------------
 
@@ -355,11 +316,19 @@ module prf_replay
   logic [SLOTS-1:0]       rpl_valid_q;
   logic [SLOTS-1:0]       train_valid_q;
 
+  logic [SLOTS-1:0]       replayed_valid_q;
+
+  // A one-cycle lane sends its result tag at the edge after the outcome, before it
+  // can see opd_valid. The destination of each replayed op is kept for that edge,
+  // so that the bypass drops the tag.
   always_ff @(posedge clock) begin
-    opd_valid_q   <= {SLOTS{~reset}} & deliver;
-    rpl_valid_q   <= {SLOTS{~reset}} & replay;
-    train_valid_q <= {SLOTS{~reset}} & train;
+    opd_valid_q      <= {SLOTS{~reset}} & deliver;
+    rpl_valid_q      <= {SLOTS{~reset}} & replay;
+    train_valid_q    <= {SLOTS{~reset}} & train;
+    replayed_valid_q <= {SLOTS{~reset}} & replay & select_dst_valid;
   end
+
+  assign replayed_valid = replayed_valid_q;
 
   for (genvar k = 0; k < SLOTS; k++) begin : gen_output_slot
     logic replay_clock;
@@ -375,14 +344,17 @@ module prf_replay
 
     logic [ID_WIDTH-1:0]     id_q;
     logic [1:0]              cause_q;
+    logic [ENTRY_WIDTH-1:0]  entry_q;
 
     always_ff @(posedge replay_clock) begin
       id_q    <= select_id[k*ID_WIDTH +: ID_WIDTH];
       cause_q <= cause[2*k +: 2];
+      entry_q <= select_dst_entry[k];
     end
 
-    assign rpl_id[k*ID_WIDTH +: ID_WIDTH] = id_q;
-    assign rpl_cause[2*k +: 2]            = cause_q;
+    assign rpl_id[k*ID_WIDTH +: ID_WIDTH]                = id_q;
+    assign rpl_cause[2*k +: 2]                           = cause_q;
+    assign replayed_entry[k*ENTRY_WIDTH +: ENTRY_WIDTH] = entry_q;
 
     prf_clock_gate u_train_gate (
       .clock       (clock),

@@ -49,9 +49,11 @@ utl::info FLW 30 "[llength $::macro_clock_pins] macro clock pins held back from 
 # 64-flop gate three buffer levels. Instead, each gate moves to the middle of
 # its flops (placement left gates up to 97 um away) and drives them directly
 # when they are few and close. Larger sets are halved along the longer side into
-# groups of up to 32 flops within 80 um, each with a BUFx24 at its centre, fed by
+# groups of up to 24 flops within 60 um, each with a BUFx24 at its centre, fed by
 # a BUFx24 beside the gate. The tree is then built on the clock roots only
-# (CTS_ARGS), and the gated nets keep these buffers.
+# (CTS_ARGS), and the gated nets keep these buffers. With groups of 32 within
+# 80 um, 38 clock pins missed the 60 ps slew limit at TT after routing (R10), and
+# every pin over 50 ps in the placed tree of the upright floorplan was on a group.
 proc ::split_sinks {sinks size span} {
   set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
   set xs     [lmap sink $sinks {lindex $sink 1}]
@@ -112,7 +114,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[llength [split_sinks $sinks 16 40.0]] == 1} {
     continue
   }
-  set groups [split_sinks $sinks 32 80.0]
+  set groups [split_sinks $sinks 24 60.0]
   if {[llength $groups] > 1} {
     set net [add_gate_buffer $net {} $x $y]
   }

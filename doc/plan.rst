@@ -274,12 +274,12 @@ Die                    201.96 by 100.98 um     core plus 1.08 um (four rows) on 
 Routed window          46% to 50%              cell area from 6,270 to 7,060 um2
 =====================  ======================  ==========================================
 
-The die is exactly 2:1 with its long edge south. The flow uses a die of
-212.760 by 106.380 um and a core of 208.764 by 104.220 um (21,757 um2) from
-run R04. The first full pass (run R09) ended in detailed routing, which adds
-no cells, with 7,496 um2 of standard cells and 2,809 um2 of macros after
-global routing, 47.4% of that core. For 48% the outline is as follows, and it
-is fixed at RTL freeze (section 9).
+The die is exactly 2:1 with its long edge south. The first full pass (run
+R09) ended in detailed routing, which adds no cells, with 7,496 um2 of
+standard cells and 2,809 um2 of macros after global routing. The outline
+below puts that at 48.1%, and it is fixed at RTL freeze (section 9). The flow
+uses it from run R11 on, whose placement reached 46.0% with 7,037 um2 of
+cells.
 
 =====================  =========================  =====================================
 Quantity               Value                      Grid
@@ -291,6 +291,10 @@ Core                   207.144 by 103.410 um      from (1.998, 1.080), 3,836 sit
 Core area              21,421 um2                 48.1% with the cell and macro area above
 =====================  =========================  =====================================
 
+A fix of the replayed producer's result in the replay unit adds about 400
+flops and their logic. At R09's area per flop this is about 200 um2, which
+would bring the routed figure near 49%, still inside the window.
+
 3.2 Bands
 ---------
 
@@ -301,47 +305,65 @@ extent in die coordinates.
 ===========  ================  ====  ==============================================================
 Band         y (um)            Rows  Contents
 ===========  ================  ====  ==============================================================
-North        64.80 to 99.90    130   issue capture and request registers beside the arbiter above
-                                     the macro centre, scoreboard, replay registers under the
-                                     ``rpl_`` pins, predictor at the west end, control at the east
-                                     end
-Macro        48.06 to 64.80    62    two rows of six macros, with cell rows at both ends
-South        1.08 to 48.06     174   64 bit slices along the ``res_`` and ``opd_`` pins, and under
-                                     the lower macro row the clock root and the cells that drive
-                                     and receive that row's pins
+North        68.04 to 104.49   135   issue capture and request registers beside the arbiter, the
+                                     scoreboard, replay registers under the ``rpl_`` pins,
+                                     predictor at the west end, control at the east end
+Macro        37.80 to 68.04    112   one row of twelve macros with their keep-out, and six
+                                     channels of cell rows between the facing copies of each bank
+South        1.08 to 37.80     136   64 bit slices along the ``res_`` and ``opd_`` pins
 ===========  ================  ====  ==============================================================
 
 Cells are kept 1.08 um (four rows) from every macro edge so that each macro
 pin has routing access.
 
-3.3 Macro rows
---------------
+3.3 Macro row
+-------------
 
-Each macro is turned so that its long edge, which carries all its signal pins,
-lies east to west. The placement of the twelve macros is given below in die
+A macro stands upright, 8.36 um wide and 28 um high, with every signal pin
+on M4 along one long edge. Turned macros cannot be built in a FinFET process,
+and the turned rows of run R09 left 11,855 end-of-line and spacing
+violations on M4 at their pins that detailed routing could not clear. Of the
+upright orientations only R0 (pins west) and MY (pins east) keep the pins on
+the M4 tracks, since MX and R180 leave them off the tracks on every placement
+row. R0 and MY pins are on their tracks only where the macro's lower edge is a
+whole number of M4 tracks (0.048 um) from the die origin, which holds on one
+placement row in eight (2.16 um). The flow stops with an error if any macro
+pin is off its track.
+
+The two copies of a bank face each other across a channel, copy 0 (MY) on
+the west with its pins east and copy 1 (R0) on the east with its pins west.
+Both copies take the same 64 write data bits, 6 write address bits and write
+enable from their lane, so these 71 nets come up one channel and reach both
+copies from it. The read address comes from the arbiter in the north band
+into the same channel. Neighbouring pairs stand back to back, where neither
+macro has pins. The placement of the twelve macros is given below in die
 coordinates.
 
-=====  =======================  ===========  =========  ======  ==========================
-Row    Macros                   Orientation  Pins face  y (um)  x of bank *k* (um)
-=====  =======================  ===========  =========  ======  ==========================
-Lower  copy 0 of banks 0 to 5   R90          south      48.06   16.956 + 28 *k*
-Upper  copy 1 of banks 0 to 5   R270         north      56.43   16.956 + 28 *k*
-=====  =======================  ===========  =========  ======  ==========================
+=====  ============  ===========  =========  ======  ==========================
+Copy   Banks         Orientation  Pins face  y (um)  x of bank *k* (um)
+=====  ============  ===========  =========  ======  ==========================
+0      0 to 5        MY           east       38.88   2.052 + 34.506 *k*
+1      0 to 5        R0           west       38.88   28.188 + 34.506 *k*
+=====  ============  ===========  =========  ======  ==========================
 
-Turned macros cannot be built in a FinFET process, and their M4 pins, which
-then stand across the M4 routing direction, left 11,855 end-of-line and
-spacing violations that detailed routing could not clear (run R09). The macros
-therefore have to stand upright (R0, MY, MX or R180), with their pins on a west
-or east edge along the M4 tracks, and the rows below are to be redrawn.
+The six pairs divide the core into whole pitches of 639 sites (34.506 um),
+so each channel is 17.776 um between the macro edges and 15.6 um of cell rows
+inside the keep-out, above the 14 um below which rows get no tap cells.
+Copy 0 of bank 0 and copy 1 of bank 5 stand on the west and east core edges.
+The row lies at the centre of the core height, on the nearest placement row
+at which the pins meet the tracks (38.88 to 66.88 um). The ``rdata_out``
+pins occupy the lowest 6.2 um of the macro edge, next to the south strip,
+and the write data the next 6.2 um. The macro abstract obstructs M1 to M4
+only, so M5 to M7 route over the row. In run R11 the router found access to
+every macro pin on M4, and global routing had no overflow at 31.5% of the
+routing resources.
 
-Each row is 168 um long and centred on the core to the site grid, so the cell
-rows at its ends are 15.88 and 15.92 um wide, or 14.8 um inside the keep-out.
-They stay above the 14 um below which rows beside a macro get no tap cells.
-The upper row starts on the first placement row above the lower one. The
-macro abstract obstructs M1 to M4 only, so M5 to M7 route over the rows. The
-read data of copy 1 leaves northward and returns south over the rows, and the
-write data of copy 1 crosses them northward. The longest read wire, from a
-copy 1 pin at one end to a slice at the other, is about 210 um.
+Two rows along the north and south core edges were the alternative. They
+would stand between the 1,218 south pins and their bit slices, or between the
+356 north pins and the arbiter. A single row across the middle keeps both
+bands whole and puts every macro within about 40 um of both, so the read
+data, which must reach all 64 slices from every macro, runs no more than
+about 210 um (from bank 0's channel to slice 63).
 
 3.4 South strip
 ---------------
@@ -350,15 +372,15 @@ The south band is cut into 64 bit slices. Slice *b* holds the pins of bit *b*
 of the six result lanes and the twelve operand slots (18 pins), the twelve slot
 read register bits, the 12:1 crossbar, the twelve write-through multiplexers,
 the held bits of all lanes, the operand select and the twelve operand register
-bits. At ``HELD_STAGES`` = 2 a slice holds 36 flops. The crossbar, the bypass
-and the write data therefore stay local to their bit. The long wires are the
-768 read data bits and the 384 write data bits between the macros and their
-slices.
+bits. The crossbar, the bypass and the write data therefore stay local to
+their bit. The long wires are the 768 read data bits and the 384 write data
+bits between the macros and their slices, which leave the channels southward
+and spread along the strip on M5 to M7.
 
 The 66 tag and valid pins (``res_tag_valid``, ``res_tag`` and ``opd_valid``)
 sit at the centre of the edge, between slices 31 and 32, and take about
 11 um. The tag compare and the select registers are placed behind them. Each
-slice is about 2.9 um wide. The operand selects, 19 one-hot lines for each of
+slice is about 3.1 um wide. The operand selects, 19 one-hot lines for each of
 the twelve sources at ``HELD_STAGES`` = 2 (228 lines), run both ways from the
 centre with a fanout of 64.
 
@@ -372,22 +394,25 @@ its span, and the track count is the span divided by the layer pitch
 =====  ===================================================  =====  =====  =========  ===============
 Edge   Ports                                                Pins   Layer  Span (um)  Tracks per pin
 =====  ===================================================  =====  =====  =========  ===============
-North  ``iss_``, ``rpl_``, ``core_clk``, ``core_rst_n``     356    M5     197.96     11.6
-South  ``res_``, ``opd_``                                   1,218  M5     197.96     3.4
-West   ``ren_``, ``prd_``                                   60     M4     38.39      13.3
-East   ``ahb_``, ``fab_clk``, ``fab_rst_n``                 96     M4     43.44      9.4
-East   ``scan_``                                            19     M4     25.25      27.7
+North  ``iss_``, ``rpl_``, ``core_clk``, ``core_rst_n``     356    M5     197.14     11.5
+South  ``res_``, ``opd_``                                   1,218  M5     207.12     3.5
+West   ``ren_``, ``prd_``                                   60     M4     33.89      11.8
+East   ``ahb_``, ``fab_clk``, ``fab_rst_n``                 96     M4     33.89      7.4
+East   ``scan_``                                            19     M4     24.29      26.6
 =====  ===================================================  =====  =====  =========  ===============
 
-The south edge is the dense one, at one pin per 3.4 M5 tracks, ordered by bit
+The south edge is the dense one, at one pin per 3.5 M5 tracks, ordered by bit
 as in section 3.4. ``core_clk`` is at the centre of the north edge, with the
 ``iss_`` pins across the middle on both sides of it and the ``rpl_`` pins
 toward the west. ``core_rst_n`` stands near the east end of the north edge,
 over the fabric's synchronizer of it, because that path has only the 1 ns
-crossing bound less the 480 ps issue budget. The ``ren_`` and ``prd_`` pins lie on the upper part of the
-west edge beside the predictor. The ``ahb_`` pins and the fabric clock and
-reset lie on the upper part of the east edge beside the control unit, and the
-scan pins below them.
+crossing bound less the 480 ps issue budget. The outer macros stand on the
+west and east core edges from 37.80 to 67.96 um with their keep-out, so the
+side pins keep clear of them. The ``ren_`` and ``prd_`` pins lie on the west
+edge from 0.66 of the die height up, beside the predictor. The ``ahb_`` pins
+and the fabric clock and reset lie on the same span of the east edge beside
+the control unit, and the scan pins from 0.10 to 0.33 of the height below
+the macro row.
 
 4. Clock
 ========
@@ -454,10 +479,11 @@ M8     horizontal  top straps
 M9     vertical    top straps, which are the block's VDD and VSS pins
 =====  ==========  ============================================================
 
-The macros bring their supply on M4 stripes that run across the short edge of
-the unturned macro. Turned R90 or R270, these stripes stand north to south,
-parallel to the M5 straps, so they are joined to the M6 straps that cross
-them by stacked vias.
+The macros bring their supply on M4 stripes that run east to west across the
+upright macro, a VDD and a VSS stripe every 1.536 um. The M5 straps, 5.40 um
+apart, cross one or two times over each macro and take every stripe that
+they cross with a via, which gives each macro 18 to 38 vias on each net (run
+R11).
 
 Each macro is taken as 2.5 mW for IR analysis, 30 mW for the twelve. The
 standard-cell load is taken from the sustained workload's activity. The static

@@ -25,4 +25,5 @@ R08   (same) detailed routing     stopped       --        --         --         
 R09   shorter clock tree          global route  -28.3     -37.0      +7.5       0         --      61,840       7,496
 R09   (same) detailed routing     stopped       --        --         --         --        11,892  --           --
 R10   R09 routed 2 iterations     sign-off      -16.5     -67.6      -18.6      0         23,047  58,880       7,432
+R11   upright macros, outline     global route  -19.4     -99.0      -7.5       0         --      61,034       7,575
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

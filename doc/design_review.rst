@@ -193,17 +193,17 @@ The two below held, and are open.
        follows. The block writes, holds and forwards that result, sets the
        written bit, and delivers its consumers instead of replaying them.
      - Serious
-     - A replay of an op whose destination is in its own bank cancels that
-       register at the OS edge, whatever the cause. A result tag of a
-       cancelled register, read against the cancel bits as they stand before
-       its edge, is dropped. It is neither written, held nor forwarded, sets
-       no written bit and is not a protocol error. The register stays
-       cancelled up to and including the edge at which an op names it again,
-       and a core reset clears every cancel. The block keeps 384 cancel bits
-       beside the scoreboard and needs no new port (IS 3.2, 3.5, reference
-       model). Open.
-     - ``+test=replayed_result`` and the case ``replayed_producer``, which
-       fail on the current RTL, and the reference model's unit tests
+     - At the OS edge *o* of a replayed op whose destination is in its own
+       bank, whatever the cause, the block keeps that destination entry for
+       one edge. A result tag on the slot's own lane sampled at edge *o+1*
+       with that entry is dropped. It is neither written, held nor
+       forwarded, sets no written bit and is not a protocol error. A tag at
+       any other edge is taken, so a lane that sees ``opd_valid`` before its
+       tag is due must not send it. A core reset clears the kept entries.
+       The block keeps one entry per slot and needs no new port (IS 3.2,
+       3.5, reference model). Open.
+     - ``+test=replayed_result``, the case ``replayed_producer`` and the
+       reference model's unit tests
    * - S2
      - The macros are turned by 90 degrees. A FinFET process cannot build a
        turned macro, and its M4 pins then stand across the M4 routing

@@ -186,12 +186,11 @@ A result whose tag bank (``res_tag[8:6]`` of lane *k*) differs from *k* is a
 wrong-bank result. It is neither written, held nor forwarded. It sets the
 sticky error bit of lane *k* in STATUS and is counted as a protocol error.
 
-A result of the right bank whose register is cancelled (section 3.5) is
-dropped. It is neither written, held nor forwarded, and it sets no written
-bit. It is not a protocol error. A lane may therefore send the tag of a
-producer before it sees the producer's outcome, as a one-cycle lane must. If
-the producer turns out to be replayed, its tag is dropped, and ``res_data`` in
-the following cycle is ignored.
+A result of the right bank on lane *k* is dropped when its tag is sampled at
+the edge after an op of slot *k* with that destination was replayed
+(section 3.5). It is neither written, held nor forwarded, sets no written bit
+and is not a protocol error, and ``res_data`` in the following cycle is
+ignored.
 
 For a source of an op with OS cycle *o*, the value of its register is found
 from the result with the largest data cycle *d* on the register's lane whose
@@ -216,9 +215,9 @@ also the write edge of a result with *d* = *o*-2. The macro's read value is
 then not used. A port whose read address equals the write address of its
 bank's lane on that edge, while that lane writes (a valid result of the
 right bank that is not dropped), takes the value from held stage 1 of that
-lane in RD
-(write-through). At HELD_STAGES 2 and 3 held stage 2 covers the same result
-and wins, so the write-through value reaches an operand only at HELD_STAGES 1.
+lane in RD (write-through). At HELD_STAGES 2 and 3 held stage 2 covers the
+same result and wins, so the write-through value reaches an operand only at
+HELD_STAGES 1.
 
 3.3 Written scoreboard
 ----------------------
@@ -302,23 +301,22 @@ the scheduler reissues the op only once the tags of all its sources whose
 producers are pending have been seen on ``res_tag``. The block itself does not
 check this.
 
-A replayed producer's register is cancelled, so that a result tag already sent
-for it is dropped (section 3.2). The block keeps one cancel bit for each of the
-384 registers, beside the written bits. All bits are cleared by reset.
+A one-cycle lane must drive the result tag of its op 535 ps after the op's OS
+edge *o*, before ``opd_valid`` can reach it, so that tag is sampled at edge
+*o+1* even when the op was replayed at *o*. The block keeps the destination of
+a replayed op for that one edge.
 
-* A bit is set at edge *o* when the op in slot *i* is replayed there, for any
-  cause, with ``iss_dst_valid[i]`` high and ``iss_dst_tag`` of slot *i* naming
-  the register in bank *i*.
-* A bit is cleared at edge *t* when a valid op names the register in
-  ``iss_dst_tag`` under the condition that clears its written bit
-  (section 3.3).
-* When a set and a clear of one bit fall on one edge, the clear wins.
+* At edge *o*, for each slot *i* whose op is replayed there, for any cause,
+  with ``iss_dst_valid[i]`` high and ``iss_dst_tag`` of slot *i* in bank *i*,
+  the destination entry is kept for the next edge. A core reset clears it.
+* A result tag on lane *k* sampled at edge *o+1*, with bank *k* and the entry
+  kept for slot *k*, is dropped (section 3.2).
 
-A result tag sampled at edge *c* is dropped when its register's cancel bit was
-set in cycle *c*, before that edge. The tags of a replayed producer's register
-are therefore dropped from edge *o+1* up to and including the edge at which
-an op names the register again, normally the producer's reissue. A tag sampled
-at edge *o* itself is taken.
+A tag sampled at any other edge is taken, even when it names the destination
+of a replayed op, and its value is written, held and forwarded as any other
+result. Lane *k* can rely on the drop only for a tag sampled at edge *o+1* of
+an op replayed in slot *k*. A lane with a longer latency sees ``opd_valid``
+before its tag is due, and must not send the tag of a replayed op.
 
 3.6 Operand predictor
 ---------------------
@@ -357,10 +355,10 @@ those sampled at edge *r+1* and later are accepted. ``opd_valid``,
 ``rpl_valid`` and ``prd_valid`` are cleared at edge *a+1*, so they are low
 from cycle *a+2* until ops issued after the release come out. In cycle *a+1*
 they may still show ops issued before edge *a*. Ops in flight are dropped
-without replay. The predictor,
-the held results, the scoreboard, the cancel bits, the sticky errors and the
-event counters return to their reset values. The macros are not written. The
-mode bits seen by the core are not disturbed by a core reset. ``rpl_id``,
+without replay. The predictor, the held results, the scoreboard, the kept
+destinations, the sticky errors and the event counters return to their reset
+values. The macros are not written. The mode bits seen by the core are not
+disturbed by a core reset. ``rpl_id``,
 ``rpl_cause`` and ``opd_data`` have no reset. They keep their value through a
 core reset and are unknown until first loaded.
 
@@ -483,8 +481,7 @@ A register held and in the file                            the held value wins
 Several ops of a group train one predictor entry           the lowest slot's op updates it
 A lookup and a training write of one entry in one cycle    the lookup returns the value before the update
 A set and a clear of one scoreboard bit on one edge        the clear wins
-A set and a clear of one cancel bit on one edge            the clear wins
-A result tag and a change of its cancel bit on one edge    the tag sees the bit as it was before the edge
+A replay at edge *o* and a result tag of its destination   the tag is dropped at edge *o+1* on the op's own lane, taken at any other edge (section 3.5)
 A counter read and a counter increment on one core edge    the snapshot holds the value before the increment
 A counter read or CMD write with core_clk stopped          ERROR after 16 fab_clk cycles of wait
 A counter read or CMD write with the core in reset         ERROR, without a wait

@@ -209,13 +209,15 @@ twelve source bits are read in AR and registered for OS. The rules, including
 the reuse condition on a register, are in the interface specification,
 section 3.3.
 
-Beside it are 384 cancel bits, reset to zero. A bit is set at the OS edge of a
-replayed op whose destination is in its own bank, and cleared by the same
-issue-edge condition as the written bit. Each result port reads its lane's 64
-bits with the incoming tag and drops a tag whose bit is set, so a one-cycle
-lane can send a producer's tag before it sees ``opd_valid``. The destination
-tags are carried with the op from IS to OS for this (6 by 7 bits a stage). The
-rules are in the interface specification, section 3.5.
+A one-cycle lane sends a result tag at the edge after its producer's OS edge,
+before it sees ``opd_valid``. The replay unit therefore keeps the destination
+of each op that it replays for one edge, and the result port of that lane
+drops a tag that names it. The live compare checks each source against the
+kept destination from registers, off the tag's path. The destination tags are
+carried with the op from IS to OS for this, 6 by 7 bits a stage. A first form,
+384 cancel bits held until an op named the register again, cost about 8,000
+cells and stalled repair after the tree at -150 ps (run R12). The rules are
+in the interface specification, section 3.5.
 
 2.7 Control registers and crossings
 -----------------------------------

@@ -181,7 +181,7 @@ class PrfModel:
         self.held = [[None] * self.held_stages for _ in range(BANKS)]
         self.early_tag = [None] * BANKS
         self.written = [True] * REGISTERS
-        self.cancelled = [False] * REGISTERS
+        self.replayed_entry = [None] * SLOTS
         self.stage_ar = None
         self.stage_rd = None
         self.stage_os = None
@@ -370,7 +370,7 @@ class PrfModel:
                 if tag in written_now:
                     group.write_through.add(tag)
 
-        # early result tags, checked against the cancel bits before this edge
+        # early result tags, a tag of the producer replayed at the edge before is dropped
         for lane in range(BANKS):
             self.early_tag[lane] = None
             if not inputs.res_tag_valid[lane]:
@@ -379,17 +379,15 @@ class PrfModel:
             if bank_of(tag) != lane:
                 self.lane_error[lane] = 1
                 self.count("protocol")
-            elif not self.cancelled[tag]:
+            elif entry_of(tag) != self.replayed_entry[lane]:
                 self.early_tag[lane] = entry_of(tag)
 
-        # cancel bits, a new destination beats a replay on one edge
+        # replayed destinations, kept for the next edge only
+        self.replayed_entry = [None] * SLOTS
         if self.stage_os is not None:
             for i, op in enumerate(self.stage_os.ops):
                 if self.rpl_valid[i] and op.dst_valid and bank_of(op.dst_tag) == i:
-                    self.cancelled[op.dst_tag] = True
-        for i, op in enumerate(inputs.iss):
-            if op.valid and op.dst_valid and bank_of(op.dst_tag) == i:
-                self.cancelled[op.dst_tag] = False
+                    self.replayed_entry[i] = entry_of(op.dst_tag)
 
         # issue
         ops = [IssueSlot(op.valid, op.id, op.reissue, list(op.src_valid), list(op.src_tag),

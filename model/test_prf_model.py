@@ -9,7 +9,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import FIELDS, Stimulus, format_line, parse_line, run_open, tag  # noqa: E402
-from prf_model import CAUSE_BYPASS_MISS, CAUSE_DENIED, CAUSE_NOT_READY, arbitrate, IssueSlot  # noqa: E402
+from prf_model import (CAUSE_BYPASS_MISS, CAUSE_DENIED, CAUSE_NOT_READY, IssueSlot, PrfModel,  # noqa: E402
+                       arbitrate, entry_of)
 
 
 def outcome(lines, issue_cycle, slot):
@@ -103,37 +104,49 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(model.counters["protocol"], 0)
         self.assertEqual(model.lane_error, [0] * 6)
 
-    def test_cancel_edges(self):
+    def test_replayed_tag_edges(self):
+        destination = tag(2, 6)
+        for offset, taken in ((0, True), (1, False), (2, True)):
+            with self.subTest(edge=f"o+{offset}"):
+                self.setUp()
+                self.deny_producer(10, destination)
+                value = 0x1111 * (offset + 1)
+                self.stimulus.result(13 + offset, destination, value)
+                self.stimulus.issue(11 + offset, 0, 0x50, [(destination, 1)])
+                self.stimulus.issue(22, 1, 0x51, [(destination, 0)])
+
+                lines, model = run_open(self.stimulus, 2)
+                self.assertEqual(outcome(lines, 10, 2), ("replayed", CAUSE_DENIED))
+                if taken:
+                    self.assertEqual(outcome(lines, 11 + offset, 0), ("delivered", [value, 0]))
+                    self.assertEqual(outcome(lines, 22, 1), ("delivered", [value, 0]))
+                else:
+                    self.assertEqual(outcome(lines, 11 + offset, 0), ("replayed", CAUSE_BYPASS_MISS))
+                    self.assertEqual(outcome(lines, 22, 1), ("replayed", CAUSE_NOT_READY))
+                self.assertEqual(model.counters["protocol"], 0)
+
+    def test_core_reset_clears_replayed_destination(self):
         destination = tag(2, 6)
         self.deny_producer(10, destination)
 
-        # a tag sampled on the replay edge is still taken
-        self.stimulus.result(13, destination, 0x1111)
-        self.stimulus.issue(11, 0, 0x50, [(destination, 1)])
+        # reset pin first sampled low on the producer's outcome edge
+        self.stimulus.reset(13, 14)
+        self.stimulus.result(16, destination, 0x4444)
+        self.stimulus.issue(16, 0, 0x50, [(destination, 1)])
+        self.stimulus.issue(20, 1, 0x51, [(destination, 0)])
 
-        # a tag sampled on the edge that names the register again is dropped
-        self.reissue_producer(20, destination)
-        self.stimulus.result(20, destination, 0x2222)
-        self.stimulus.issue(18, 0, 0x51, [(destination, 1)])
-        self.stimulus.result(24, destination, 0x3333)
-        self.stimulus.issue(22, 1, 0x52, [(destination, 1)])
+        model = PrfModel(2)
+        kept = []
+        for inputs in self.stimulus.cycles:
+            model.clock(inputs)
+            kept.append(list(model.replayed_entry))
+        self.assertEqual(kept[13][2], entry_of(destination))
+        self.assertEqual(kept[14], [None] * 6)
 
-        lines, _ = run_open(self.stimulus, 2)
-        self.assertEqual(outcome(lines, 11, 0), ("delivered", [0x1111, 0]))
-        self.assertEqual(outcome(lines, 18, 0), ("replayed", CAUSE_BYPASS_MISS))
-        self.assertEqual(outcome(lines, 22, 1), ("delivered", [0x3333, 0]))
-
-    def test_core_reset_clears_cancel(self):
-        destination = tag(2, 6)
-        self.deny_producer(10, destination)
-        self.stimulus.reset(16, 17)
-        self.stimulus.result(20, destination, 0x4444)
-        self.stimulus.issue(19, 0, 0x50, [(destination, 1)])
-        self.stimulus.issue(24, 1, 0x51, [(destination, 0)])
         lines, _ = run_open(self.stimulus, 2)
         self.assertEqual(outcome(lines, 10, 2), ("replayed", CAUSE_DENIED))
-        self.assertEqual(outcome(lines, 19, 0), ("delivered", [0x4444, 0]))
-        self.assertEqual(outcome(lines, 24, 1), ("delivered", [0x4444, 0]))
+        self.assertEqual(outcome(lines, 16, 0), ("delivered", [0x4444, 0]))
+        self.assertEqual(outcome(lines, 20, 1), ("delivered", [0x4444, 0]))
 
     def test_lookup_on_training_edge_reads_old_value(self):
         producer = tag(0, 12)

@@ -201,20 +201,22 @@ The two below held, and are open.
        any other edge is taken, so a lane that sees ``opd_valid`` before its
        tag is due must not send it. A core reset clears the kept entries.
        The block keeps one entry per slot and needs no new port (IS 3.2,
-       3.5, reference model). Open.
+       3.5, reference model). Fixed in the RTL.
      - ``+test=replayed_result``, the case ``replayed_producer`` and the
-       reference model's unit tests
+       reference model's unit tests, which pass; the test failed on the RTL
+       before the fix
    * - S2
      - The macros are turned by 90 degrees. A FinFET process cannot build a
        turned macro, and its M4 pins then stand across the M4 routing
        direction, so each via breaks the end-of-line rules against the next
        pin.
      - Serious
-     - The macros stand upright (R0, MY, MX or R180), with their pins on a
-       west or east edge along the M4 tracks, and the macro band and pin
-       plan are redrawn (DS 3). Open.
+     - The macros stand upright, R0 and MY only, since MX and R180 put the
+       pins off the M4 tracks. The two copies of a bank face each other
+       across a channel in one row, and the bands and pin plan are redrawn
+       (DS 3). Fixed.
      - Detailed routing of run R09, 11,855 of 11,892 violations at the macro
-       pins
+       pins; run R12 on upright macros, no violation after 12 iterations
 
 The other two cases were found handled. A fabric reset during a waiting
 counter read ends it with ERROR, and the next read at the first accepting

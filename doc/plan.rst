@@ -428,10 +428,11 @@ the macro row.
 ========
 
 ``core_clk`` enters at the centre of the north edge. The centre of the die
-falls on the macro rows, so the root of the tree is placed in the channel
-between the lower macro row and the south strip, near the operand, held and
-slot read registers that hold most of the gated flops. Branches to the north
-band cross the macro rows on M5 to M7.
+falls on bank 3's copy 0, so the tree builder places the root in the channel
+of bank 2, beside it (94.4, 53.7 um in run R12). From there the tree reaches
+the south band, which holds the operand, held and slot read registers and most
+of the gated flops, and the north band through the channels. Wires that pass
+over the macro row run on M5 to M7.
 
 Clock gates at the root cut whole register groups from the second stage on:
 each pipeline stage by slot or by lane, each held stage by lane, the predictor

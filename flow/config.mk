@@ -110,3 +110,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 # -----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Hold and slew repair on the routed database (flow/eco.tcl). The margins stand
+# over sign-off's 5 ps hold uncertainty and 100 ps transition.
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 15

@@ -97,7 +97,7 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route final repair
 
 synth: $(FLOW_PACKAGE)
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),$(comma)Synthesis,$(SYNTH_SETTINGS),do-yosys-canonicalize do-yosys do-1_synth,$(DONT_USE_SYNTH))
@@ -116,6 +116,17 @@ route: cts
 
 final: route
 	$(call flow_stage,final,route,$(FINAL_INPUTS),Finishing,$(PNR_SETTINGS) gds,do-finish do-gds,$(DONT_USE_PNR))
+
+# Hold and slew repair on the routed database, written as the filled database of a
+# variant of its own, whose final report and GDS are then made as usual
+REPAIR_VARIANT = $(FLOW_VARIANT)_repaired
+REPAIR_RUNS    = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(REPAIR_VARIANT)
+REPAIR_INPUTS  = flow/eco.tcl
+
+repair: final
+	@mkdir -p $(REPAIR_RUNS)
+	cp $(FLOW_RUNS)/1_2_yosys.v $(REPAIR_RUNS)/1_2_yosys.v
+	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(PNR_SETTINGS),FLOW_VARIANT=$(REPAIR_VARIANT) ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb ECO_SPEF=$(FLOW_RUNS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/glaslyn_prf_flow.sdc RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_repair run do-6_report do-gds,$(DONT_USE_PNR))
 
 $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 	@mkdir -p $(dir $@)

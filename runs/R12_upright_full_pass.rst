@@ -89,3 +89,70 @@ clean. The route stage, global routing and its repair included, took
 The violations of the first iterations were spread over M2 to M4 near cell
 pins (M2 end-of-line keep-out the largest group), not at the macro pins as in
 R09.
+
+Final stage and sign-off
+------------------------
+
+The final stage's own report, on its extraction, gave -44.2 ps of setup
+slack at SS. The whole sign-off run, ``signoff run signoff/glaslyn_prf.toml
+-D variant=base -j 11`` (29 minutes), ended SIGNOFF FAIL with 21 checks
+passed. Routing, DRC and LVS failed only because their pending rows from R10
+no longer matched a miss; the rows are removed. The results:
+
+===========  ==========  ==================================================================
+Check        Result      Figure or first failure
+===========  ==========  ==================================================================
+lock         pass
+design       pass
+bench        pass        16 of 16 runs, test=replayed_result among them
+coverage     pass        lines and branches 100%
+mutants      pass        29 of 30, 20 of 20 (survivor 10, the equivalent reset value)
+gatesim      pass        24 of 24 on the synthesized and the final netlist
+size         pass        48,380 cells synthesized
+equiv        pass
+rtl          pass
+structure    pass
+crossings    pass        7 of 7 schemes
+placement    pass        63,239 cells placed, 50.2% utilization
+macros       pass
+grid         pass
+routing      clean       no router marker, open or short (stale pending row)
+drc          clean       on 49 of the 242 windows (stale pending row)
+lvs          clean       no short (stale pending row)
+parasitics   pass
+corners      pass
+power        pass        126.9 mW on the full-load window, 92.7 mW of it in the macros
+                         and 8.4 mW in the clock tree
+ir           open        VDD 5.97% at bank 4 copy 0, VSS 5.12% at bank 1 copy 0, against 3%
+slack        open        setup func SS -35.2 ps (41 endpoints, -284.8 ps in all),
+                         ``res_data`` into bank 0's write data; hold func and shift FF
+                         -13.3 ps (82 endpoints), TT -0.3 ps (1), at ``res_`` inputs
+electrical   open        transition over 100 ps on 133 pins at SS (worst 251 ps), 56 at TT,
+                         41 at FF
+clocks       fail        port skew 64.2 ps at SS against 53.6 (17 of 2,320 port
+                         registers); clock slew at TT 79.3 ps on 5 of 4,640 pins
+sdc          pass
+constrained  pass
+exceptions   pass
+goals        pass        6 ops and 12 operands per cycle
+record       open        no recorded figures yet
+===========  ==========  ==================================================================
+
+Mean ``core_clk`` arrival is 423.4 ps at SS, 311.6 ps at TT and 246.2 ps at
+FF. The clock skew figure over every sink is 101.6 ps.
+
+The misses have three causes. First, every result bit fans out from its
+south-edge pin to its bit slice and to both copies of its lane's bank, up to
+200 um away in the west or east. The input delay of 535 ps leaves about
+400 ps to reach bank 0, and hold repair put two BUFx2 on the shared input net
+(``res_data[62]``: 67 ps) for the bypass registers beside the pin, which
+costs the far branch too. Second, the trunk nets of the wide clock gates
+(global routing above) leave the held and operand registers at their ends
+up to 64 ps after the mean, which breaks the port skew limit, and slow the
+clock edge at TT. Third, each macro's M4 supply stripes meet only the one or
+two core M5 straps that cross it, and the drop peaks at the macros.
+
+Not run on this pass: the project's own checks, and the repair stage, whose
+first try extracted parasitics in the session that then routed again. That
+dropped the router's patches, and detailed routing started from over a
+million markers; it was stopped.

@@ -26,4 +26,7 @@ R09   shorter clock tree          global route  -28.3     -37.0      +7.5       
 R09   (same) detailed routing     stopped       --        --         --         --        11,892  --           --
 R10   R09 routed 2 iterations     sign-off      -16.5     -67.6      -18.6      0         23,047  58,880       7,432
 R11   upright macros, outline     global route  -19.4     -99.0      -7.5       0         --      61,034       7,575
+R12   384 cancel bits (try)       placement     -98.2     -5,163     --         --        --      see record   see record
+R12   upright full pass           global route  -22.6     -175.3     +6.8       0         --      66,237       7,954
+R12   (same) routed, sign-off     sign-off      -35.2     -284.8     -13.3      0         0       63,239       7,867
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

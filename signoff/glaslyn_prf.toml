@@ -12,9 +12,10 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
-# The flow variant to judge: base by default, another with -D variant=NAME
+# The flow variant to judge: the base flow after its repair stage by default,
+# another with -D variant=NAME
 [vars]
-variant = "base"
+variant = "base_repaired"
 
 [files]
 synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"

@@ -152,7 +152,41 @@ up to 64 ps after the mean, which breaks the port skew limit, and slow the
 clock edge at TT. Third, each macro's M4 supply stripes meet only the one or
 two core M5 straps that cross it, and the drop peaks at the macros.
 
-Not run on this pass: the project's own checks, and the repair stage, whose
-first try extracted parasitics in the session that then routed again. That
-dropped the router's patches, and detailed routing started from over a
-million markers; it was stopped.
+The project's own checks on the final database of the base flow: the scan
+shift simulation flushes all nine chains (82 to 570 flops), and the
+four-state simulation leaves no control output unknown after reset. SLVT is
+2.8% of 62,471 cells, the 4,889 hold buffers take 4.62% of the cell area,
+routed utilization is 49.7%, and the ECO's exposure is 0.74% of instances
+(141 hold endpoints within 5 ps, 323 nets over 85 ps). Skew over the 4,582
+``core_clk`` sinks, the 24 macro clock pins among them, fails at 108.8,
+102.7 and 97.6 ps at SS, TT and FF against 80 ps: the latest sink is a held
+register of lane 2 at the end of a gated-branch trunk (525.0 ps at SS), the
+earliest a replay read register (416.2 ps). The idle power check, now on
+Verilator, passes: the standard cells draw 2.39 mW in the workload's idle
+window against 33.70 mW at full load (7.1%, at TT with the final SPEF).
+
+The first try of the repair stage extracted parasitics in the session that
+then routed again. That dropped the router's patches, and detailed routing
+started from over a million markers; it was stopped. The stage now reads
+the final stage's SPEF instead.
+
+Timing views
+------------
+
+The same final database reads differently in three views at SS:
+
+=============================================  ===========  ==========
+View                                           Setup (ps)   Hold (ps)
+=============================================  ===========  ==========
+Final stage report, 6_final.sdc                -44.2        --
+Repair stage, flow SDC read again              -11.6        -31.9
+Sign-off, one corner at a time                 -35.2        -13.3
+=============================================  ===========  ==========
+
+6_final.sdc keeps the reference pins that the SDC chose after the tree. The
+repair stage reads the SDC again, with both corners loaded, and
+``at_mean_arrival`` then takes the register nearest the mean at both corners
+at once, while sign-off takes the one nearest each corner's own mean. The
+likely cause of the 24 ps between the last two is that choice, which moves
+every port budget; it has not been confirmed. Repair that trusts the
+two-corner view under-repairs setup and over-repairs hold at the ports.

@@ -45,11 +45,11 @@ final database of the base flow, before the repair stage.
 | Maximum data transition | 100 ps | 251 ps at SS, 133 pins | R12 sign-off |
 | Clock slew at TT | 60 ps | 79.3 ps on 5 of 4,640 register clock pins | R12 sign-off |
 | Port register skew | 53.6 ps | 64.2 ps at SS, 17 of 2,320 port registers | R12 sign-off |
-| Core clock skew, all sinks | 80 ps | 101.6 ps (sign-off's figure) | R12 sign-off |
-| SLVT cells | at most 32% | see the own checks below | R12 |
+| Core clock skew, all sinks | 80 ps | 108.8 / 102.7 / 97.6 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check; sign-off's figure 101.6 ps) | R12 |
+| SLVT cells | at most 32% | 2.8% of 62,471 cells | R12 |
 | Total power, full-load window | reported | 126.9 mW: 92.7 mW macros, 8.4 mW clock tree (sign-off, TT) | R12 sign-off |
-| Idle standard-cell power | at most 15% of full load | see the own checks below | R12 |
-| Hold buffers | under 8% of cell area | see the own checks below | R12 |
+| Idle standard-cell power | at most 15% of full load | 7.1% (2.39 of 33.70 mW at TT, workload windows) | R12 |
+| Hold buffers | under 8% of cell area | 4.62% (4,889 buffers) | R12 |
 | Static IR drop per rail | 3% | VDD 5.97%, VSS 5.12% | R12 sign-off |
 | Routed utilization | about 48% | 50.2% | R12 sign-off |
 | Detailed routing | no violation | none after 12 iterations | R12 |

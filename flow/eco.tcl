@@ -107,14 +107,35 @@ utl::info FLW 60 "ECO: $added added, $resized resized, $moved moved, $removed re
 # Routing
 # -----------------------------------------------------------------------------
 
-# Nets of every changed or moved cell are routed again
-set nets {}
+# Cells by row, to find the neighbours of a changed cell
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+
+# Nets of every changed or moved cell are routed again, and those of the cells
+# beside it. A new cell can take the access point of a neighbour's pin, and
+# detailed routing then stops with DRT-1231 on a net that was not touched.
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
+  set box [$inst getBBox]
+  dict set touched $name $inst
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max neighbour
+    if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+      dict set touched [$neighbour getName] $neighbour
+    }
+  }
+}
+set nets {}
+dict for {name inst} $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -128,7 +149,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 61 "ECO: [dict size $nets] nets routed again"
+utl::info FLW 61 "ECO: [dict size $nets] nets of [dict size $touched] cells routed again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1

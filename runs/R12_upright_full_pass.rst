@@ -168,7 +168,11 @@ window against 33.70 mW at full load (7.1%, at TT with the final SPEF).
 The first try of the repair stage extracted parasitics in the session that
 then routed again. That dropped the router's patches, and detailed routing
 started from over a million markers; it was stopped. The stage now reads
-the final stage's SPEF instead.
+the final stage's SPEF instead. The second try added 2,216 cells (3.2% of
+68,453 instances) and resized 66, moved none, and routed 4,382 nets again;
+detailed routing then stopped with DRT-1231 on a pin of an untouched
+neighbour (``u_bypass.gen_read_slot[5].entry_q[0][1]``/SE). The stage now
+also routes again the nets of the cells beside each changed one.
 
 Timing views
 ------------

@@ -9,7 +9,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci test cases model signoff signoff-base signoff-early views clean
 
-all: repair
+all: final
 
 include flow/flow.mk
 include model/model.mk
@@ -44,9 +44,9 @@ ci: test
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage from a clean checkout to the repaired GDS, the command, then the own checks. The own
+# Every level from a clean checkout to GDS, the command, then the own checks. The own
 # checks run whatever the verdict, so that each writes or clears its pending row.
-signoff: repair
+signoff: final
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/glaslyn_prf || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

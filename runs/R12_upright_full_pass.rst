@@ -171,8 +171,13 @@ started from over a million markers; it was stopped. The stage now reads
 the final stage's SPEF instead. The second try added 2,216 cells (3.2% of
 68,453 instances) and resized 66, moved none, and routed 4,382 nets again;
 detailed routing then stopped with DRT-1231 on a pin of an untouched
-neighbour (``u_bypass.gen_read_slot[5].entry_q[0][1]``/SE). The stage now
-also routes again the nets of the cells beside each changed one.
+neighbour (``u_bypass.gen_read_slot[5].entry_q[0][1]``/SE). The third try
+also routed again the nets of the cells within two sites of each changed one
+(9,090 nets of 4,260 cells), and stopped with DRT-1231 on the same pin. The
+pin itself has no access point left, so the new cell beside it must keep a
+site away (placement padding for new cells in the stage's legalization);
+this was not tried. ``make signoff`` therefore still judges the base
+variant, and the repair stage is not in its chain.
 
 Timing views
 ------------

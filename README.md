@@ -82,8 +82,8 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi models of the replay protocol, the handshakes and the pipeline (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
-| `make repair` | hold and transition repair on the routed database (`flow/eco.tcl`), into the variant `base_repaired` with its final report and GDS |
-| `make signoff` | every stage to the repaired GDS, the whole sign-off run on it and the project's own checks |
+| `make repair` | hold and transition repair on the routed database (`flow/eco.tcl`), into the variant `base_repaired`; its detailed routing does not yet finish (run record R12) |
+| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
 
 `build/` may be a link to a cache folder; a clean checkout builds every

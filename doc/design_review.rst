@@ -175,7 +175,7 @@ The checks below found no fault, and are covered as listed.
 
 A second reading of the plan raised four cases. Each was driven by a directed
 test or checked by a run on the design as it stood after the first full pass.
-The two below held, and are open.
+The two below held, and were fixed as listed.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +226,43 @@ the timed-out read stays up until its acknowledge is seen (IS 4.3), for
 ``core_clk`` restarting at any offset from -3 to +3 ns
 (``+test=timed_out_read``). Each of these tests fails on a slave with the
 fault that the case describes.
+
+4. Review of the changes after the first full pass
+==================================================
+
+The upright macro row and the kept destination of a replayed producer were
+read against the requirements, the plan, the interface specification, the
+replay, bypass and top RTL, the floorplan, pin and grid scripts and the record
+of run R12. The kept destination held in every case worked: one-cycle
+producers replayed at edge *o* with consumers at *o+2* and later, a two-cycle
+producer, two replays of one slot on consecutive edges, a reissue, a tag for
+another bank and a core reset in mid-traffic. The macro positions, channel
+widths, pin tracks, south edge pin pitch and clock root agree with the plan.
+One fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A ``res_data`` bit feeds its slice's held-stage register and operand
+       selects near its pin and the write data of both copies of its bank up
+       to 245 um away (bit 62 of lane 0 to bank 0 copy 0). The plan's 371 ps
+       for the far path held no wire term but about 200 ps of hold delay at
+       SS, and its hold table left out the 384 near captures. In R12 hold
+       repair put 67 ps on the shared net, setup failed by 35.2 ps at SS on
+       the far branch and hold still failed by 13.3 ps at FF near the pin.
+     - Serious
+     - Each ``res_data`` net is split at its pin before placement. A buffer
+       drives only the two macro pins, and repair buffers that far branch as
+       a long wire, while the near branch alone takes the hold delay of the
+       near captures. DS 6.1 gives the far branch's budget with its wire term
+       and DS 6.2 the hold rows of both branches. Fixed in the flow.
+     - Setup at SS and hold at FF on every ``res_data`` bit in the next whole
+       sign-off run (planned, R13)
+

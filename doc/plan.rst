@@ -539,8 +539,8 @@ Enable register to root clock gate                 none      979.3   105     210
 ``iss_valid`` to leaf clock gate                   480       499.3   0       100      380
 ``res_tag`` to operand select register             535       444.3   0       36       389
 ``res_tag_valid`` to leaf clock gate               535       444.3   0       100      328
-``res_data`` to operand register                   535       444.3   0       36       389
-``res_data`` to macro write data                   535       444.3   0       55       371
+``res_data`` near branch to its registers          535       444.3   0       36       389
+``res_data`` far branch to macro write data        535       444.3   0       55       371
 ``ren_`` to prediction register                    430       549.3   0       36       489
 ``ren_valid`` to leaf clock gate                   430       549.3   0       100      428
 Operand register to ``opd_``                       480       499.3   105     0        376
@@ -559,9 +559,22 @@ The arbiter path is the tightest logic path. Its 780 ps must carry the
 two-read ripple, port sharing, the address multiplexer and the wire from the
 request registers to the farthest bank, about 100 um. SLVT request registers
 (about 60 ps clock to QN at SS) raise the budget to about 820 ps. The read
-data path carries up to 210 um of wire and the 12:1 AND-OR in 670 ps. The
-``res_data`` path to the macros also carries the hold delay of section 6.2,
-about 100 ps at FF or about 200 ps at SS, within its 371 ps.
+data path carries up to 210 um of wire and the 12:1 AND-OR in 670 ps.
+
+Each ``res_data`` bit enters at the south edge and feeds two branches. The near
+branch reaches the held-stage register of its slice and up to ten operand
+selects, all within about 40 um of the pin. The far branch reaches the write
+data of both copies of the bit's bank. Bit 62 of lane 0 enters at about
+x = 203 um and bank 0 copy 0 takes it at about (10, 52) um, so its far branch
+is about 245 um long. The two branches are split at the pin by a buffer that
+drives only the far branch, and that branch is repaired as a long wire.
+
+The far branch's 371 ps must carry the port's input buffer, the split buffer
+and the wire. On M6 and M7 (about 12 ohm/um and 0.15 to 0.18 fF/um) a wire of
+245 um with one repeater takes about 135 ps at SS, and the two buffers about
+25 ps each, which leaves about 185 ps. On M2 and M3 (36 to 46 ohm/um) the same
+wire would take three times as long. The far branch carries no hold delay of
+its own, except for the bits whose slice lies near their bank (section 6.2).
 
 6.2 Hold
 --------
@@ -575,20 +588,27 @@ about 5 ps, and a port input reaches its first cell after about 20 ps of
 buffering. The hold delay planned for each group of pins is listed below.
 HB1xp67 gives about 19 ps at FF.
 
-======================================  =====  ========  =======  =========  ============
-Pins                                    Count  Required  Arrival  Shortfall  Hold cells
-======================================  =====  ========  =======  =========  ============
-Macro write address and enable          84     120       39       81         5 each
-Macro read address and enable           84     120       over 39  up to 81   up to 5 each
-Macro write data, per ``res_data`` bit  384    120       20       100        6 each
-Port inputs captured directly           390    70        20       50         up to 3 each
-======================================  =====  ========  =======  =========  ============
+=========================================  =====  ========  ==========  =========  ============
+Pins                                       Count  Required  Arrival     Shortfall  Hold cells
+=========================================  =====  ========  ==========  =========  ============
+Macro write address and enable             84     120       39          81         5 each
+Macro read address and enable              84     120       over 39     up to 81   up to 5 each
+Macro write data, ``res_data`` far branch  384    120       60 or more  up to 60   up to 3 each
+``res_data`` near branch captures          384    70        20          50         up to 3 each
+Other port inputs captured directly        390    70        20          50         up to 3 each
+=========================================  =====  ========  ==========  =========  ============
 
-The write data is delayed once on the trunk that feeds both copies of a bank.
-The read address pins are reached through the arbiter's logic, which covers
-part of their shortfall. At these counts there are at most about 4,300 hold
-cells, about |est_hold_area| of cell area, against the limit of 8%. The ECO's
-10 ps adds 5 ps to every row.
+The far branch of a ``res_data`` bit whose bank lies about 100 um or more
+from its slice arrives after the 120 ps at FF without hold cells, since its
+wire and two buffers take about 110 ps there. Only the bits whose slice lies
+near their bank get hold cells on their far branch, where the short wire
+leaves room for them in the setup budget. The near branch of every bit
+feeds its held-stage register and its operand selects, 384 captures in all,
+and takes their hold cells on its own, so that none of that delay reaches the
+far branch. The read address pins are reached through the arbiter's logic,
+which covers part of their shortfall. At these counts there are at most about
+4,300 hold cells, about |est_hold_area| of cell area, against the limit of
+8%. The ECO's 10 ps adds 5 ps to every row.
 
 Data transition is held to 100 ps in the base revision. SLVT cells are used
 only on the paths of section 6.1 with the least margin, within 32% of the

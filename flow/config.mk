@@ -77,6 +77,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 
+# Result data fan-out is split before the first placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/result_split.tcl
+
 # improve_placement left 48 cells on taps and 2,636 off their sites here (DPL-0033),
 # so detailed placement stops after legalization
 export ENABLE_DPO            = 0
@@ -94,8 +97,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 
-# Gated nets are buffered in cts_pre.tcl, so the tree is built from the two clock
-# roots only, and branch balancing in cts.tcl replaces the tree's own delay buffers
+# Gated nets are split among clones of their gates in cts_pre.tcl, so the tree is
+# built from the two clock roots to the gates, and branch balancing in cts.tcl
+# replaces the tree's own delay buffers
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -clk_nets {core_clk fab_clk}
 

@@ -281,10 +281,12 @@ global_connect
 # Repair
 # -----------------------------------------------------------------------------
 
-# at_mean_arrival gives reference pins once the tree exists, so the SDC is read again
+# at_mean_arrival gives reference pins once the tree exists, so the SDC is read
+# again. The wires of the delay buffers are estimated first, since the register
+# nearest the mean is picked from the arrivals as they stand.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(GLASLYN_SDC_FILE)
-estimate_parasitics -placement
 
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -45,15 +45,13 @@ utl::info FLW 30 "[llength $::macro_clock_pins] macro clock pins held back from 
 # Gated branches
 # -----------------------------------------------------------------------------
 
-# The tree builder splits a gated net down to 15 sinks a leaf, which gave a
-# 64-flop gate three buffer levels. Instead, each gate moves to the middle of
-# its flops (placement left gates up to 97 um away) and drives them directly
-# when they are few and close. Larger sets are halved along the longer side into
-# groups of up to 24 flops within 60 um, each with a BUFx24 at its centre, fed by
-# a BUFx24 beside the gate. The tree is then built on the clock roots only
-# (CTS_ARGS), and the gated nets keep these buffers. With groups of 32 within
-# 80 um, 38 clock pins missed the 60 ps slew limit at TT after routing (R10), and
-# every pin over 50 ps in the placed tree of the upright floorplan was on a group.
+# Each gated net is cut into groups of up to 16 flops within 40 um, and every
+# group gets a clone of its gate (same clock, enable and test enable) at its
+# centre, so that no gated net spans more than one group. The long distances
+# are then covered by the ungated tree, which the tree builder balances at the
+# gates' clock pins, and every gated branch is the same single ICGx4 level.
+# Trunk buffers behind a gate (R12) and a second buffer level under them gave
+# gated nets of 130 to 176 um whose delay the tree builder never saw.
 proc ::split_sinks {sinks size span} {
   set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
   set xs     [lmap sink $sinks {lindex $sink 1}]
@@ -76,29 +74,17 @@ proc ::centre {sinks} {
   return [list $x $y]
 }
 
-proc ::add_gate_buffer {input loads x y} {
-  set block [ord::get_db_block]
-  set name  gate_buffer_[incr ::gate_buffer_count]
-  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
+set block      [ord::get_db_block]
+set gates      {}
+set clone_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $net
 }
 
-set ::gate_buffer_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
   if {$net eq "NULL"} {
     continue
   }
@@ -109,17 +95,25 @@ foreach inst [[ord::get_db_block] getInsts] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  lassign [centre $sinks] x y
-  $inst setLocation $x $y
-  if {[llength [split_sinks $sinks 16 40.0]] == 1} {
-    continue
-  }
-  set groups [split_sinks $sinks 24 60.0]
-  if {[llength $groups] > 1} {
-    set net [add_gate_buffer $net {} $x $y]
-  }
-  foreach group $groups {
-    add_gate_buffer $net [lmap sink $group {lindex $sink 0}] {*}[centre $group]
+  set groups [split_sinks $sinks 16 40.0]
+  $gate setLocation {*}[centre [lindex $groups 0]]
+
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone[incr clone_count]]
+    $clone setLocation {*}[centre $group]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block [$clone getName]_gclk]
+    $clone_net setSigType CLOCK
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    [$clone findITerm GCLK] connect $clone_net
   }
 }
-utl::info FLW 36 "$::gate_buffer_count gated branch buffers"
+global_connect
+utl::info FLW 36 "[llength $gates] clock gates, $clone_count clones"

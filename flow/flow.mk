@@ -60,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc constraints/glaslyn_prf_flow.sdc
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS     = flow/result_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts.tcl
 ROUTE_INPUTS     = flow/route_pre.tcl
 FINAL_INPUTS     = flow/final.tcl
@@ -97,7 +97,7 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final repair
+.PHONY: synth floorplan place cts route final timing-report repair
 
 synth: $(FLOW_PACKAGE)
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),$(comma)Synthesis,$(SYNTH_SETTINGS),do-yosys-canonicalize do-yosys do-1_synth,$(DONT_USE_SYNTH))
@@ -108,14 +108,31 @@ floorplan: synth
 place: floorplan
 	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),Placement,$(PNR_SETTINGS),do-place,$(DONT_USE_PNR))
 
+# The tree stage's SDC keeps its port delays but not their reference pins, which
+# the routing stage picks again (route_pre.tcl)
 cts: place
 	$(call flow_stage,cts,place,$(CTS_INPUTS),Clock tree,$(PNR_SETTINGS),do-cts,$(DONT_USE_PNR))
+	sed -i -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(FLOW_RUNS)/4_cts.sdc
+	@! grep -q -- -reference_pin $(FLOW_RUNS)/4_cts.sdc
 
 route: cts
 	$(call flow_stage,route,cts,$(ROUTE_INPUTS),Routing,$(PNR_SETTINGS) $(FLOW_ROUTE_END_ITERATION),do-route,$(DONT_USE_PNR))
 
 final: route
 	$(call flow_stage,final,route,$(FINAL_INPUTS),Finishing,$(PNR_SETTINGS) gds,do-finish do-gds,$(DONT_USE_PNR))
+
+# Routed timing of each sign-off mode at the slow and fast corners, one session
+# each, with the final stage's extraction
+TIMING_VIEWS = func:slow func:fast shift:slow shift:fast
+
+timing-report: final
+	@pids=""; for view in $(TIMING_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" NUM_CORES=2 CORNERS=$$corner TIMING_MODE=$$mode \
+	    TIMING_SDC=$(CURDIR)/constraints/glaslyn_prf_$$mode.sdc RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner run > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	head -q -n 6 $(FLOW_WORK)/reports/asap7/glaslyn_prf/$(FLOW_VARIANT)/6_timing_*.rpt; exit $$status
 
 # Hold and slew repair on the routed database, written as the filled database of a
 # variant of its own, whose final report and GDS are then made as usual

@@ -42,6 +42,20 @@ global_connect
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# The tree stage writes its port delays without reference pins (flow.mk), and
+# they are read again here, so that the register nearest the mean arrival is
+# picked on the tree as it now stands. A pin picked before repair and kept in
+# the written SDC drifted from the mean by routing, and the final report of R12
+# read setup 9 ps worse than sign-off.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(GLASLYN_SDC_FILE)
+
+# -----------------------------------------------------------------------------
 # Transition margin
 # -----------------------------------------------------------------------------
 

@@ -478,23 +478,59 @@ same trees, and every clock gate passes the clock through its test enable
 
 The power grid uses the layers listed below. Signals stay on M7 and below.
 
-=====  ==========  ============================================================
+=====  ==========  ===================================================================================
 Layer  Direction   Use
-=====  ==========  ============================================================
+=====  ==========  ===================================================================================
 M1     horizontal  rails along the cell rows
 M2     horizontal  rails along the cell rows, over M1
 M5     vertical    straps over the cells and macros
 M6     horizontal  straps over the cells and macros
-M7     vertical    few wide straps that only bridge M6 to M8
-M8     horizontal  top straps
+M7     vertical    wide straps that only bridge M6 to M8, a pair every 21.6 um and one over each macro
+M8     horizontal  top straps, 10.8 um apart
 M9     vertical    top straps, which are the block's VDD and VSS pins
-=====  ==========  ============================================================
+=====  ==========  ===================================================================================
 
 The macros bring their supply on M4 stripes that run east to west across the
-upright macro, a VDD and a VSS stripe every 1.536 um. The M5 straps, 5.40 um
-apart, cross one or two times over each macro and take every stripe that
-they cross with a via, which gives each macro 18 to 38 vias on each net (run
-R11).
+upright macro, a VDD and a VSS stripe every 1.536 um. In run R12 only the core
+M5 straps, 5.40 um apart, crossed each macro, once or twice per net, and M6
+carried the macro current up to 11 um sideways to a core M7 strap. Sign-off
+measured a static drop of 5.97% on VDD at bank 4 copy 0 and 5.12% on VSS at
+bank 1 copy 0.
+
+Each macro therefore has its own straps, and the core M5 and M7 straps stop at
+its 1.08 um halo. The macro straps are listed below, with offsets from the
+macro's lower left corner.
+
+=====  ==========  ============  ==========  ===========  ==============
+Layer  Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Straps per net
+=====  ==========  ============  ==========  ===========  ==============
+M5     0.120       0.072         2.70        1.384        3
+M7     0.544       0.448         8.36        3.684        1
+=====  ==========  ============  ==========  ===========  ==============
+
+The M5 pitch gives every M4 stripe three vias on its net and leaves no point
+of a stripe more than 1.3 um from one. Two pairs 4.05 um apart left an
+estimated 2.6% on VDD, too little margin for the cells that the ECO adds. The
+M7 pair in the middle of the macro keeps the sideways run on M6 to about 4 um.
+M8 carries no signals, so it runs at 10.8 um, with an offset that puts three
+straps of each net across the macro row for the M7 pairs to land on. Over each
+macro the straps take 24 of the 174 M5 tracks (8 or 16 in R12) and 20 of the
+130 M7 tracks (none or 18 in R12). M6 is unchanged, with 70 of the 437 tracks
+over the macro row.
+
+The drop of the new grid is an estimate on run R12's placed database. Both
+grids were built there by pdngen and analysed by analyze_power_grid with the
+same activity, 7.7 mW per macro (the macro power of R12's sign-off run), and
+each net fed from its M9 straps. The table gives the drop of each grid and the
+new grid's drop scaled by the ratio of sign-off's R12 figure to the R12 grid's
+drop on this method.
+
+=====  =============  ==============  ===================
+Net    R12 grid (%)   New grid (%)    Scaled estimate (%)
+=====  =============  ==============  ===================
+VDD    9.40           3.02            1.92
+VSS    8.26           2.82            1.75
+=====  =============  ==============  ===================
 
 Each macro is taken as 2.5 mW for IR analysis, 30 mW for the twelve. The
 standard-cell load is taken from the sustained workload's activity. The static

@@ -97,7 +97,7 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final repair
+.PHONY: synth floorplan place place-global place-legal cts route final repair
 
 synth: $(FLOW_PACKAGE)
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),$(comma)Synthesis,$(SYNTH_SETTINGS),do-yosys-canonicalize do-yosys do-1_synth,$(DONT_USE_SYNTH))
@@ -107,6 +107,13 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,floorplan,$(PLACE_INPUTS),Placement,$(PNR_SETTINGS),do-place,$(DONT_USE_PNR))
+
+# Global placement alone, then its legal copy, for the checks of CI
+place-global: floorplan
+	$(call flow_stage,place_global,floorplan,$(PLACE_INPUTS),Placement,$(PNR_SETTINGS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(DONT_USE_PNR))
+
+place-legal: place-global
+	$(call flow_stage,place_legal,place_global,flow/place_legal.tcl,Placement,$(PNR_SETTINGS),RUN_SCRIPT=$(CURDIR)/flow/place_legal.tcl RUN_LOG_NAME_STEM=3_3_place_gp_legal run,$(DONT_USE_PNR))
 
 cts: place
 	$(call flow_stage,cts,place,$(CTS_INPUTS),Clock tree,$(PNR_SETTINGS),do-cts,$(DONT_USE_PNR))
@@ -137,7 +144,7 @@ $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 # Reports and checks
 # -----------------------------------------------------------------------------
 
-.PHONY: synth-sizes place-report check-floorplan
+.PHONY: synth-sizes place-report check-floorplan layout-picture
 
 # First synthesis at each accepted HELD_STAGES, one variant each
 synth-sizes:
@@ -158,3 +165,11 @@ place-report: place
 
 check-floorplan: place
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOW_RUNS)/3_place.odb --config flow/config.mk
+
+# Picture of the final layout for the README, written to the build folder
+LAYOUT_GDS     ?= $(FLOW_RUNS)/6_final.gds
+LAYOUT_PICTURE ?= build/layout.png
+
+layout-picture:
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(LAYOUT_GDS) -rd png=$(LAYOUT_PICTURE) \
+	  -rd lef="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef"

@@ -10,6 +10,7 @@ BUILD=build/held_stages
 RUNS=("+test=workload" "+test=random +seed=1" "+test=random +seed=5" "+test=replay"
       "+test=edges" "+test=core_reset" "+test=fab_reset" "+test=ahb")
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+THREADS=${THREADS:-4}
 RTL=$(ls rtl/*.sv | grep -v '/prf_pkg.sv$')
 failed=0
 
@@ -29,7 +30,10 @@ for held in 1 2 3; do
     exit 1
   fi
 
-  if ! verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  # The runs take seconds, so the model is compiled unoptimized, which takes a
+  # quarter of the time of the default -Os
+  if ! verilator --binary --timing -j "$THREADS" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
        --timescale 1ns/1ps --top-module glaslyn_prf_tb -Mdir "$dir/obj" -o sim \
        "$dir/prf_pkg.sv" $RTL tests/models/fakeregfile_64x64.sv "$STDCELL" \
        tb/prf_tb_pkg.sv tb/prf_tb_traffic.sv tb/glaslyn_prf_tb.sv > "$dir/build.log" 2>&1; then

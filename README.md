@@ -77,13 +77,14 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: project tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command, in two branches side by side on `CI_THREADS` (4) threads: the project tests and `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement, whose legal copy then gets the floorplan and scan check, its test and `signoff run --early` |
 | `make test` | the reference model's unit tests and the testbench at HELD_STAGES 1, 2 and 3 |
 | `make model` | the Murphi models of the replay protocol, the handshakes and the pipeline (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
 | `make repair` | hold and transition repair on the routed database (`flow/eco.tcl`), into the variant `base_repaired`; its detailed routing does not yet finish (run record R12) |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
+| `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
 
 `build/` may be a link to a cache folder; a clean checkout builds every

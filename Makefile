@@ -7,11 +7,13 @@ PYTHON_EXE ?= python3
 SIGNOFF    := signoff run signoff/glaslyn_prf.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci test cases model signoff signoff-base signoff-early views clean
+.PHONY: all ci test cases model signoff signoff-base signoff-early clean
 
 all: final
 
 include flow/flow.mk
+include flow/views.mk
+include eco/eco.mk
 include model/model.mk
 include scripts/own_checks.mk
 
@@ -56,4 +58,4 @@ signoff-early: place
 	$(SIGNOFF) --early $(FLOW_RUNS)/3_place.odb
 
 clean:
-	rm -rf build/flow build/signoff build/model build/own_checks
+	rm -rf build/flow build/signoff build/model build/own_checks build/views

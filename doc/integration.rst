@@ -10,10 +10,16 @@ operand-delivery block of one performance core, and the SoC carries one for
 each of its two performance cores. It sits between the scheduler on its north
 edge, the execution lanes on its south edge and the rename stage on its west
 edge, with a 32-bit AHB-Lite control slave on its east edge. It is a hard
-macro in ASAP7, planned at 201.96 by 100.98 um until the outline is fixed at
-RTL freeze (Glaslyn-PRF design specification, section 3.1). Its behaviour at
-the ports is specified in the Glaslyn-PRF interface specification. These notes
-give what the surrounding design must provide.
+macro in ASAP7 of 211.14 by 105.57 um, the outline fixed at RTL freeze
+(Glaslyn-PRF design specification, section 3.1). Its behaviour at the ports is
+specified in the Glaslyn-PRF interface specification. These notes give what
+the surrounding design must provide.
+
+The block is delivered in two revisions. The base revision is timed with
+5 ps of hold uncertainty and a data transition limit of 100 ps. The ECO
+revision is the same routed layout after a hold and transition repair for
+the next stepping's rules of 10 ps and 85 ps. It keeps the base's outline,
+pins, clock tree, macros and flops, so both revisions are used alike.
 
 2. Clocks and resets
 ====================
@@ -42,14 +48,36 @@ run at 100 MHz.
 The port budgets count from the mean arrival of each clock at the block's
 registers. The SoC clock tree must therefore balance its own sinks against that
 mean arrival, which the block's Liberty view gives as its clock insertion
-delay.
+delay. In the sign-off run of R12 the mean ``core_clk`` arrival was 423.4 ps
+at SS, 311.6 ps at TT and 246.2 ps at FF.
 
-3. Port budgets
-===============
+3. Pins and port budgets
+========================
+
+The signal pins lie on the four edges as listed below, from the abstract of
+R12's final database. Positions are along the edge, from the die's lower left
+corner. Each pin is a shape 0.024 um wide and 0.24 um deep at its edge.
+
+=====  ==============================  =====  =====  ==================
+Edge   Ports                           Pins   Layer  Position (um)
+=====  ==============================  =====  =====  ==================
+North  ``rpl_*``                       66     M5     x 1.98 to 21.42
+North  ``iss_*``                       288    M5     x 21.71 to 142.43
+North  ``core_clk``                    1      M5     x 105.56
+North  ``core_rst_n``                  1      M5     x 199.12
+South  ``res_*``, ``opd_*``            1,218  M5     x 1.98 to 209.10
+West   ``ren_*``                       42     M4     y 69.66 to 93.23
+West   ``prd_*``                       18     M4     y 93.80 to 103.55
+East   ``fab_clk``, ``fab_rst_n``      2      M4     y 69.66 and 70.00
+East   ``ahb_*``                       94     M4     y 70.38 to 103.55
+East   ``scan_*``                      19     M4     y 10.52 to 34.81
+=====  ==============================  =====  =====  ==================
 
 The delay that the surrounding design may take outside the block is listed
 below for each interface. Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a
-4 fF load. The minimum delays are 0, and the block meets hold with them.
+4 fF load. The minimum delays are 0, and the block is closed for hold with
+them. The sign-off run of R12 still misses hold at the ``res_`` inputs, by up
+to 13.3 ps at FF.
 
 ==============================  =====  ========  ======  ======
 Ports                           Edge   Clock     Input   Output
@@ -120,11 +148,17 @@ The supply pins are the VDD and VSS straps on M9. The block uses every layer
 up to M9, M8 and M9 for its own grid, so no SoC wiring may cross it. The SoC
 must connect every M9 strap.
 
+Each rail has ten straps of 1.6 um, 21.6 um apart, that run the height of
+the core from y = 1.07 to 104.50 um. The first VSS strap starts at
+x = 7.24 um and the first VDD strap 3.2 um east of it (abstract of R12).
+
 The block's static IR drop is at most 3% on each rail, counted from its own M9
 pins with 2.5 mW for each macro and the workload's standard-cell activity.
 The drop of the SoC grid up to those pins adds to the block's own. The SoC must
 therefore budget its share of the total drop so that its grid drop to the pins
-plus the block's 3% stays within the SoC's limit.
+plus the block's 3% stays within the SoC's limit. Note that the block does not
+meet its share yet. The sign-off run of R12 measured 5.97% on VDD and 5.12% on
+VSS, with the peaks at the macros.
 
 Standard-cell power at idle, with clocks running and no traffic, is at most 15%
 of full load. The full-load and idle figures are produced by the sustained
@@ -147,25 +181,60 @@ The scan flop (SDFH) has only an inverted output, so each chain inverts at
 every stage. The inversion of each chain from ``scan_in`` to ``scan_out`` follows
 from its length, which the scan-inserted netlist records. Every clock gate
 passes the clock while ``scan_en`` is high. No chain crosses between the two
-clocks.
+clocks. In R12's final netlist the chains hold 82 to 570 flops, and the
+project's scan shift simulation flushes all nine.
 
 9. Hand-off views
 =================
 
-The Makefile builds the views below from the routed database of each revision
-(base and ECO).
+``make views`` writes the views of each revision from its final database, the
+base revision into ``build/views/base/`` and the ECO revision into
+``build/views/eco/``. A revision whose final database does not exist stops the
+target with an error, and no flow stage is run for it. The files are listed
+below.
 
-========  =========  ==============================================================
-View      Format     Content
-========  =========  ==============================================================
-Layout    GDS        full layout with the macros merged
-Abstract  LEF        outline, pins, obstructions on M1 to M9, M9 supply pins
-Timing    Liberty    port timing at the slow and fast corners, clock insertion
-                     delay
-Netlist   Verilog    scan-inserted routed netlist
-Wiring    SPEF       extracted parasitics of the routed layout
-Timing    SDC        constraints for the modes func and shift
-========  =========  ==============================================================
+============================  =========  ================================================
+File                          Format     Content
+============================  =========  ================================================
+``glaslyn_prf.gds``           GDS        layout of the final database
+``glaslyn_prf.lef``           LEF        outline, signal pins, M9 supply pins, an
+                                         obstruction over the whole block on M1 to M9
+                                         and the Vt layers
+``glaslyn_prf_CORNER.lib``    Liberty    timing model of the func mode at one corner
+                                         (SS, TT, FF), with the clock insertion delay
+                                         on each clock pin
+``glaslyn_prf.v``             Verilog    scan-inserted routed netlist without fill, taps
+                                         and decaps
+``glaslyn_prf_CORNER.spef``   SPEF       parasitics extracted from the routed layout,
+                                         one file for each corner
+``glaslyn_prf_MODE.sdc``      SDC        constraints of one mode (func, shift)
+============================  =========  ================================================
+
+Each Liberty file comes from an OpenROAD session with that corner's libraries
+alone, because with several corners loaded the fast view takes the slow
+corner's clock-to-output, which hides hold misses at the top. It is written
+from the func SDC without its ``set_driving_cell``, because
+``write_timing_model`` counts a port's driver into every arc and the top adds
+its own. The SDC files are written from a session at TT with the mode's SDC
+read on the layout, so that every query and port budget is resolved and the
+files stand without the project's scripts. The ECO revision's SDC files carry
+10 ps of hold uncertainty and a transition limit of 85 ps.
+
+The views of R12's final database (base revision) were written with three
+sessions side by side on one thread each, in 377 s. Their sizes are listed
+below. The ECO revision's views are to be filled from run R13.
+
+==========================  ============  ===========================
+File                        Base (R12)    ECO
+==========================  ============  ===========================
+``glaslyn_prf.gds``         105.1 MB      to be filled from run R13
+``glaslyn_prf.lef``         268 kB        to be filled from run R13
+each ``.lib``               1.46 MB       to be filled from run R13
+``glaslyn_prf.v``           7.2 MB        to be filled from run R13
+each ``.spef``              139.2 MB      to be filled from run R13
+``glaslyn_prf_func.sdc``    0.81 MB       to be filled from run R13
+``glaslyn_prf_shift.sdc``   0.77 MB       to be filled from run R13
+==========================  ============  ===========================
 
 10. Estimates
 =============
@@ -175,4 +244,29 @@ The only timing and power view of the register file macro
 carries a 10% derate at every corner, and each macro is taken as 2.5 mW.
 Every figure that rests on that model is an estimate, marked as such in the
 run records. This covers the slack of the macro paths, the Liberty arcs
-through them, the IR drop and the power figures.
+through them, the IR drop and the power figures. The header of each Liberty
+file says the same.
+
+11. What the views leave out
+============================
+
+The views serve placement, routing and timing at the top. They leave out the
+items below, which the SoC must take from elsewhere or do without.
+
+* Power. The Liberty files hold timing only, with no leakage or internal
+  power. The power figures are in the run records.
+* Shift mode. The Liberty files model the func mode. The scan ports are timed
+  there at 40% of the period, and shift timing rests on the shift SDC with the
+  block's own netlist and SPEF.
+* RC corners. ASAP7 has one set of extraction rules, so the three SPEF files
+  come from the same extraction. For R12 they differ only in their date line,
+  and equal the final stage's own SPEF.
+* Antenna data. The LEF pins carry no antenna gate or diffusion area, so an
+  antenna check at the top does not count the gates inside the block.
+* Macro layout. The kit has no layout of ``fakeregfile_64x64``, and the flow
+  merges the GDS with that cell empty (no shape in R12's GDS). The macros'
+  outlines and pins come from the kit's LEF.
+* Supplies in the netlist. The Verilog netlist has no supply pins.
+* Reference pins. The mode SDCs time the ports from a register clock pin near
+  the mean arrival, chosen at TT. They name inner pins, so they serve only with
+  the block's own netlist and parasitics.

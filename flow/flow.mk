@@ -122,11 +122,12 @@ final: route
 REPAIR_VARIANT = $(FLOW_VARIANT)_repaired
 REPAIR_RUNS    = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(REPAIR_VARIANT)
 REPAIR_INPUTS  = flow/eco.tcl
+ECO_SDC       ?= $(CURDIR)/constraints/glaslyn_prf_flow.sdc
 
 repair: final
 	@mkdir -p $(REPAIR_RUNS)
 	cp $(FLOW_RUNS)/1_2_yosys.v $(REPAIR_RUNS)/1_2_yosys.v
-	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(PNR_SETTINGS),FLOW_VARIANT=$(REPAIR_VARIANT) ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb ECO_SPEF=$(FLOW_RUNS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/glaslyn_prf_flow.sdc RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_repair run do-6_report do-gds,$(DONT_USE_PNR))
+	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(PNR_SETTINGS),FLOW_VARIANT=$(REPAIR_VARIANT) ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb ECO_SPEF=$(FLOW_RUNS)/6_final.spef ECO_SDC=$(ECO_SDC) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_repair run do-6_report do-gds,$(DONT_USE_PNR))
 
 $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 	@mkdir -p $(dir $@)

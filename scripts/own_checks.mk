@@ -5,7 +5,8 @@
 OWN_CHECKS_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base
 OWN_CHECKS_WORK    ?= build/own_checks
 
-.PHONY: own-checks scan-sim four-state physical-checks idle-power test-own-checks
+.PHONY: own-checks scan-sim four-state physical-checks idle-power test-own-checks \
+        own-checks-eco eco-disturbance
 
 # Every check runs, so that each writes or clears its own pending row
 own-checks:
@@ -34,3 +35,18 @@ idle-power:
 
 test-own-checks:
 	bash tests/test_own_checks.sh
+	bash tests/test_eco_disturbance.sh
+
+# ------------------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------------------
+
+OWN_CHECKS_BASE_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base
+OWN_CHECKS_ECO_RESULTS  ?= build/flow/results/asap7/glaslyn_prf/eco
+
+own-checks-eco: eco-disturbance
+
+# Instances added, resized, moved or removed against the closed base, at most 4%
+eco-disturbance:
+	$(PYTHON_EXE) scripts/eco_disturbance.py --base $(OWN_CHECKS_BASE_RESULTS)/6_final.odb \
+	  --eco $(OWN_CHECKS_ECO_RESULTS)/6_final.odb

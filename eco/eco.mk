@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# eco.mk: hold and transition ECO on the closed base revision
+# -----------------------------------------------------------------------------
+
+# The base flow is closed first and its final database copied into a variant
+# of its own, from which the repair stage writes the variant eco. The base's
+# scripts, RTL and results stay as they are.
+ECO_VARIANT    := eco
+ECO_START      := eco_start
+ECO_START_RUNS  = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_START)
+ECO_START_KEYS  = $(FLOW_WORK)/keys/$(ECO_START)
+ECO_BASE_RUNS   = $(FLOW_WORK)/results/asap7/glaslyn_prf/base
+ECO_BASE_KEYS   = $(FLOW_WORK)/keys/base
+ECO_RUNS        = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_VARIANT)
+
+ECO_SDCS = eco/constraints/glaslyn_prf_eco_flow.sdc eco/constraints/glaslyn_prf_eco_func.sdc \
+           eco/constraints/glaslyn_prf_eco_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Repair margins
+# -----------------------------------------------------------------------------
+
+# Both margins stand over the rules that the ECO's flow SDC already holds
+# (10 ps of hold uncertainty, 85 ps of transition), and both are kept small,
+# because every repaired endpoint and net spends the 4% disturbance budget.
+# R12's repair try added 3.2% of the instances at the base rules.
+#
+# Hold, 5 ps. Flat timing at the top reads hold inside a block 4 to 6 ps
+# worse than the block alone (signoff help closing, asap7), so the block keeps
+# 5 ps for it. Nothing is added for the stage's own view: on R12 it read the
+# worst hold 18.6 ps below sign-off's (-31.9 against -13.3 ps).
+#
+# Transition, 15%, so that repair aims at 72 ps. Unchanged nets keep their
+# routed parasitics, and only the nets of new and resized cells are estimated,
+# which are short because a repair buffer is placed beside its loads. The
+# base stage's 15% is therefore kept, below the 20% that global routing needs,
+# where every net is an estimate (R09 left 26 pins over the limit there, and
+# the sign-off run of its detailed routing 435).
+ECO_REPAIR_HOLD_MARGIN = 5
+ECO_REPAIR_SLEW_MARGIN = 15
+
+# -----------------------------------------------------------------------------
+# ECO run
+# -----------------------------------------------------------------------------
+
+.PHONY: eco signoff-eco
+
+# The repair stage's own key leaves out the SDC and the margins given here, so
+# a change of either clears that key and the stage runs again
+eco:
+	$(MAKE) --no-print-directory final FLOW_VARIANT=base
+	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS)
+	@key=$$( { cat $(ECO_BASE_KEYS)/final.key; sha256sum $(ECO_SDCS) | cut -c1-64; \
+	           echo "$(ECO_REPAIR_HOLD_MARGIN) $(ECO_REPAIR_SLEW_MARGIN)"; } | sha256sum | cut -c1-64 ); \
+	if [ ! -f $(ECO_START_RUNS)/6_final.odb ] || [ ! -f $(ECO_START_KEYS)/eco.key ] || \
+	   [ "$$(cat $(ECO_START_KEYS)/eco.key)" != "$$key" ]; then \
+	  rm -f $(ECO_START_KEYS)/*.key; \
+	  for file in 1_2_yosys.v 6_final.odb 6_final.spef; do \
+	    cp $(ECO_BASE_RUNS)/$$file $(ECO_START_RUNS)/$$file || exit 1; \
+	  done; \
+	  for stage in synth floorplan place cts route final; do \
+	    cp $(ECO_BASE_KEYS)/$$stage.key $(ECO_START_KEYS)/$$stage.key || exit 1; \
+	  done; \
+	  echo $$key > $(ECO_START_KEYS)/eco.key; \
+	fi
+	$(MAKE) --no-print-directory repair FLOW_VARIANT=$(ECO_START) REPAIR_VARIANT=$(ECO_VARIANT) \
+	  ECO_SDC=$(CURDIR)/eco/constraints/glaslyn_prf_eco_flow.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN)
+
+# Sign-off of the ECO revision, then its own checks
+signoff-eco: eco
+	@status=0; \
+	signoff run signoff/glaslyn_prf_eco.toml --out $(SIGNOFF_OUT)/glaslyn_prf_eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status

@@ -85,6 +85,9 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make repair` | hold and transition repair on the routed database (`flow/eco.tcl`), into the variant `base_repaired`; its detailed routing does not yet finish (run record R12) |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
+| `make eco` | the ECO revision: the repair stage under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, into the variant `eco`; not yet run |
+| `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own disturbance check |
+| `make views` | the hand-off views of each revision that has a final database, under `build/views/` (integration notes, section 9) |
 
 `build/` may be a link to a cache folder; a clean checkout builds every
 result from committed files.
@@ -99,6 +102,7 @@ result from committed files.
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/` | project tests, generated cases (`tests/cases/`) and the macro model |
 | `constraints/` | SDC for the modes func and shift |
+| `eco/` | the ECO revision's make file and its SDC for the modes and the repair stage |
 | `flow/` | ORFS settings and hook scripts |
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |

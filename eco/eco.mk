@@ -27,17 +27,20 @@ ECO_SDCS = eco/constraints/glaslyn_prf_eco_flow.sdc eco/constraints/glaslyn_prf_
 #
 # Hold, 5 ps. Flat timing at the top reads hold inside a block 4 to 6 ps
 # worse than the block alone (signoff help closing, asap7), so the block keeps
-# 5 ps for it. Nothing is added for the stage's own view: on R12 it read the
-# worst hold 18.6 ps below sign-off's (-31.9 against -13.3 ps).
+# 5 ps for it. Nothing is added for the stage's own view, which reads the
+# worst hold 18.6 ps below sign-off's on R12's database, at the base rules
+# (-31.9 against -13.3 ps) and at the ECO's (-36.9 against -18.3 ps). It
+# repairs 1,540 endpoints there, where sign-off sees 213 at FF.
 #
-# Transition, 15%, so that repair aims at 72 ps. Unchanged nets keep their
-# routed parasitics, and only the nets of new and resized cells are estimated,
-# which are short because a repair buffer is placed beside its loads. The
-# base stage's 15% is therefore kept, below the 20% that global routing needs,
-# where every net is an estimate (R09 left 26 pins over the limit there, and
-# the sign-off run of its detailed routing 435).
+# Transition, 5%, so that repair aims at 81 ps. The stage reads the routed
+# SPEF, and its slews equal sign-off's there (wire52459/A at 251.27 ps in both
+# on R12's database), so only the nets of new and resized cells need margin.
+# Those are estimated until they are routed again, and short, because a repair
+# buffer is placed beside its loads. On R12's database, repair at 15% put
+# 2,258 buffers on 1,584 nets and resized 200 cells, 3.9% of the instances
+# before hold repair, and at 5% it put 673 buffers on 555 nets and resized 50.
 ECO_REPAIR_HOLD_MARGIN = 5
-ECO_REPAIR_SLEW_MARGIN = 15
+ECO_REPAIR_SLEW_MARGIN = 5
 
 # -----------------------------------------------------------------------------
 # ECO run

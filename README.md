@@ -85,7 +85,7 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make repair` | hold and transition repair on the routed database (`flow/eco.tcl`), into the variant `base_repaired`; its detailed routing does not yet finish (run record R12) |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
-| `make eco` | the ECO revision: the repair stage under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, into the variant `eco`; not yet run |
+| `make eco` | the ECO revision: the repair stage under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, into the variant `eco`; no run has finished yet |
 | `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own disturbance check |
 | `make views` | the hand-off views of each revision that has a final database, under `build/views/` (integration notes, section 9) |
 

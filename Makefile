@@ -8,11 +8,13 @@ SIGNOFF    := signoff run signoff/glaslyn_prf.toml
 SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ci-function ci-layout ci-floorplan ci-floorplan-test ci-early test cases model \
-        signoff signoff-base signoff-early views clean
+        signoff signoff-base signoff-early clean
 
 all: final
 
 include flow/flow.mk
+include flow/views.mk
+include eco/eco.mk
 include model/model.mk
 include scripts/own_checks.mk
 
@@ -84,4 +86,4 @@ signoff-early: place
 	$(SIGNOFF) --early $(FLOW_RUNS)/3_place.odb
 
 clean:
-	rm -rf build/flow build/signoff build/model build/own_checks
+	rm -rf build/flow build/signoff build/model build/own_checks build/views

@@ -86,6 +86,9 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
+| `make eco` | the ECO revision: the repair stage under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, into the variant `eco`; no run has finished yet |
+| `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own disturbance check |
+| `make views` | the hand-off views of each revision that has a final database, under `build/views/` (integration notes, section 9) |
 
 `build/` may be a link to a cache folder; a clean checkout builds every
 result from committed files.
@@ -100,6 +103,7 @@ result from committed files.
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/` | project tests, generated cases (`tests/cases/`) and the macro model |
 | `constraints/` | SDC for the modes func and shift |
+| `eco/` | the ECO revision's make file and its SDC for the modes and the repair stage |
 | `flow/` | ORFS settings and hook scripts |
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |

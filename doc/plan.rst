@@ -452,14 +452,28 @@ come straight from their own valid pins (``iss_valid``, ``res_tag_valid`` and
 The tree builder would treat each clock gate as a macro, split every gated
 net into an H-tree down to 15 flops a leaf and add delay chains to match the
 free registers to the gated ones. The tree is therefore built in three parts.
-Each clock gate is moved to the centre of its flops and drives them directly
-when there are at most 16 within 40 um. Larger sets are halved along their
-longer side into groups of at most 32 flops within 80 um, each driven by a
-BUFx24 at its centre. The tree builder then builds only the two trees from
-the clock pins to the gates and free registers, with no delay chains. Last,
-every branch (a gate with its flops, or a free leaf net) is padded to the
-latest one, and each macro gets a BUFx16f at its pins from an early net of
-the tree. A BUFx12 at the ``core_clk`` pin drives the wire to the root.
+First, each gated net is halved along its longer side until every group holds
+at most 16 flops within 40 um, and each group is driven by its own copy of the
+gate (an ICGx4 with the same clock, enable and test enable) at its centre. No
+gated net then spans more than one group, and every gated branch is one gate
+level deep. The tree builder then builds only the two trees from the clock
+pins to the gates and free registers, with no delay chains, so the long
+distances are covered by the part of the tree that it balances. Last, every
+branch (a gate with its flops, or a free leaf net) is padded to the latest one,
+and each macro gets a BUFx16f at its pins from an early net of the tree. A
+BUFx12 at the ``core_clk`` pin drives the wire to the root.
+
+Run R12 drove larger sets from one gate through a BUFx24 beside it to a BUFx24
+at the centre of each group of up to 24 flops within 60 um. Those trunk nets
+spanned 130 to 176 um behind the gate, where the tree builder could not see
+them, so the branches spread over 151 ps before padding, port registers
+arrived up to 64 ps after the mean and the trunk nets broke the clock slew
+limit. A second buffer level under the trunk only added unbalanced delay
+behind the gates. With a copy of the gate at each group, the spread before
+padding was 80 ps in run R13, the mean insertion delay at SS fell from 423 ps
+(R12, sign-off) to about 363 ps (R13 after the tree, placement parasitics),
+and the largest gated net spans 40 um. There are 111 gates in the RTL and 386
+copies in R13.
 
 The skew over every ``core_clk`` sink is at most 80 ps at every corner. The
 count includes the flops and the 24 macro clock pins (``rclk`` and ``wclk`` of

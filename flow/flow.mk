@@ -7,6 +7,12 @@
 # runs only when its key changes, so an edit reruns the stage that reads it and
 # every later one, whatever the dates.
 
+# A stage's recipe runs the flow through $(MAKE), which make runs even under -n,
+# and would then record the stage's key as if it had run
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+$(error the flow stages cannot be dry-run with make -n)
+endif
+
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base

@@ -116,6 +116,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 # -----------------------------------------------------------------------------
 
 # Hold and slew repair on the routed database (flow/eco.tcl). The margins stand
-# over sign-off's 5 ps hold uncertainty and 100 ps transition.
-export ECO_HOLD_MARGIN = 10
-export ECO_SLEW_MARGIN = 15
+# over sign-off's 5 ps hold uncertainty and 100 ps transition, and a later
+# revision can give its own on make's command line.
+export ECO_HOLD_MARGIN ?= 10
+export ECO_SLEW_MARGIN ?= 15
+
+# Setup slack at the fast corner that hold repair leaves. In R12 the paths that
+# miss setup at the slow corner by 35 ps still had 142 ps at the fast one.
+export ECO_HOLD_SETUP_MARGIN ?= 300

@@ -118,15 +118,42 @@ final: route
 	$(call flow_stage,final,route,$(FINAL_INPUTS),Finishing,$(PNR_SETTINGS) gds,do-finish do-gds,$(DONT_USE_PNR))
 
 # Hold and slew repair on the routed database, written as the filled database of a
-# variant of its own, whose final report and GDS are then made as usual
-REPAIR_VARIANT = $(FLOW_VARIANT)_repaired
-REPAIR_RUNS    = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(REPAIR_VARIANT)
-REPAIR_INPUTS  = flow/eco.tcl
+# variant of its own, whose final report and GDS are then made as usual. Hold is
+# repaired in a session with the fast corner alone and slew and setup in one with
+# the slow corner alone, since the SDC's port budgets follow the corner loaded.
+# Each corner is then reported from its own extraction. Another revision gives
+# its own SDCs, variant and margins (ECO_HOLD_MARGIN, ECO_SLEW_MARGIN).
+REPAIR_VARIANT  ?= $(FLOW_VARIANT)_repaired
+REPAIR_SDC      ?= constraints/glaslyn_prf_flow.sdc
+REPAIR_FUNC_SDC ?= constraints/glaslyn_prf_func.sdc
+REPAIR_SPEF     ?= $(FLOW_RUNS)/6_final.spef
+REPAIR_RUNS      = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(REPAIR_VARIANT)
+REPAIR_INPUTS    = flow/eco.tcl $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
+REPAIR_SETTINGS  = $(PNR_SETTINGS) $(REPAIR_VARIANT) $(REPAIR_SDC) $(REPAIR_FUNC_SDC) \
+                   $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_HOLD_SETUP_MARGIN)
+
+REPAIR_ARGS = FLOW_VARIANT=$(REPAIR_VARIANT) \
+              ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb \
+              ECO_SLOW_SPEF=$(REPAIR_SPEF) \
+              ECO_FAST_SPEF=$(REPAIR_SPEF) \
+              ECO_SDC=$(abspath $(REPAIR_SDC)) \
+              GLASLYN_FUNC_SDC=$(abspath $(REPAIR_FUNC_SDC)) \
+              RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+REPAIR_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(REPAIR_ARGS)
+
+# One ORFS call a session, chained after the stage's first
+REPAIR_SESSIONS = \
+  $(REPAIR_ARGS) CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
+  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=setup RUN_LOG_NAME_STEM=6_0_2_setup run && \
+  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=route RUN_LOG_NAME_STEM=6_0_3_route run && \
+  $(REPAIR_ORFS) do-6_report do-gds && \
+  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
+  $(REPAIR_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run
 
 repair: final
 	@mkdir -p $(REPAIR_RUNS)
 	cp $(FLOW_RUNS)/1_2_yosys.v $(REPAIR_RUNS)/1_2_yosys.v
-	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(PNR_SETTINGS),FLOW_VARIANT=$(REPAIR_VARIANT) ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb ECO_SPEF=$(FLOW_RUNS)/6_final.spef ECO_SDC=$(CURDIR)/constraints/glaslyn_prf_flow.sdc RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_repair run do-6_report do-gds,$(DONT_USE_PNR))
+	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(REPAIR_SETTINGS),$(REPAIR_SESSIONS),$(DONT_USE_PNR))
 
 $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 	@mkdir -p $(dir $@)

@@ -27,10 +27,8 @@ ECO_SDCS = eco/constraints/glaslyn_prf_eco_flow.sdc eco/constraints/glaslyn_prf_
 #
 # Hold, 5 ps. Flat timing at the top reads hold inside a block 4 to 6 ps
 # worse than the block alone (signoff help closing, asap7), so the block keeps
-# 5 ps for it. Nothing is added for the stage's own view, which reads the
-# worst hold 18.6 ps below sign-off's on R12's database, at the base rules
-# (-31.9 against -13.3 ps) and at the ECO's (-36.9 against -18.3 ps). It
-# repairs 1,540 endpoints there, where sign-off sees 213 at FF.
+# 5 ps for it. The repair stage times hold with the fast corner alone, as
+# sign-off does, and needs no more for its own view.
 #
 # Transition, 5%, so that repair aims at 81 ps. The stage reads the routed
 # SPEF, and its slews equal sign-off's there (wire52459/A at 251.27 ps in both
@@ -48,8 +46,8 @@ ECO_REPAIR_SLEW_MARGIN = 5
 
 .PHONY: eco signoff-eco
 
-# The repair stage's own key leaves out the SDC and the margins given here, so
-# a change of either clears that key and the stage runs again
+# The start variant is copied again whenever the base's final key, the ECO's
+# SDCs or its margins change
 eco:
 	$(MAKE) --no-print-directory final FLOW_VARIANT=base
 	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS)
@@ -67,7 +65,8 @@ eco:
 	  echo $$key > $(ECO_START_KEYS)/eco.key; \
 	fi
 	$(MAKE) --no-print-directory repair FLOW_VARIANT=$(ECO_START) REPAIR_VARIANT=$(ECO_VARIANT) \
-	  ECO_SDC=$(CURDIR)/eco/constraints/glaslyn_prf_eco_flow.sdc \
+	  REPAIR_SDC=eco/constraints/glaslyn_prf_eco_flow.sdc \
+	  REPAIR_FUNC_SDC=eco/constraints/glaslyn_prf_eco_func.sdc \
 	  ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN)
 
 # Sign-off of the ECO revision, then its own checks

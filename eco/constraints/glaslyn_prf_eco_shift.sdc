@@ -5,7 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] .. .. constraints glaslyn_prf_shift.sdc]
 
 # -----------------------------------------------------------------------------
-# Rules of the next stepping
+# ECO limits
 # -----------------------------------------------------------------------------
 
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -44,7 +44,18 @@ test-own-checks:
 OWN_CHECKS_BASE_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base
 OWN_CHECKS_ECO_RESULTS  ?= build/flow/results/asap7/glaslyn_prf/eco
 
-own-checks-eco: eco-disturbance
+# The base revision's checks again on the ECO's database, each under a key of
+# its own, then the disturbance count
+OWN_CHECKS_ECO = OWN_CHECKS_RESULTS=$(OWN_CHECKS_ECO_RESULTS) OWN_CHECKS_WORK=$(OWN_CHECKS_WORK)/eco \
+                 OWN_KEY_PREFIX=eco_
+
+own-checks-eco:
+	@status=0; \
+	for target in scan-sim physical-checks idle-power; do \
+	  $(MAKE) --no-print-directory $$target $(OWN_CHECKS_ECO) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-disturbance || status=1; \
+	exit $$status
 
 # Instances added, resized, moved or removed against the closed base, at most 4%
 eco-disturbance:

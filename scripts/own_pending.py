@@ -9,9 +9,14 @@ import re
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PENDING = os.path.join(ROOT, "signoff", "pending")
 
+# The ECO revision's own checks write rows of their own, under keys that start
+# with this prefix
+PREFIX = os.environ.get("OWN_KEY_PREFIX", "")
+
 
 def record(key, message, path=PENDING):
     """Replace the row of key by message, or remove it when message is None."""
+    key = PREFIX + key
     if ":" in key:
         raise ValueError(f"own key {key!r} must not hold a colon")
     os.makedirs(os.path.dirname(path), exist_ok=True)
@@ -33,7 +38,7 @@ def judge(results, source, path=PENDING):
     """Write one row per missed figure, drop rows that are met; return the exit code."""
     failed = 0
     for key, passed, text in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {key:<20s}{text}")
+        print(f"{'PASS' if passed else 'FAIL'}  {PREFIX + key:<20s}{text}")
         record(key, None if passed else f"{text} (run on {source})", path)
         failed += not passed
     return 1 if failed else 0

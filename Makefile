@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: all ci ci-function ci-layout ci-floorplan ci-floorplan-test ci-early test cases model \
         signoff signoff-base signoff-early clean
 
-all: final
+all: repair
 
 include flow/flow.mk
 include flow/views.mk
@@ -74,12 +74,14 @@ ci-early:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every level from a clean checkout to GDS, the command, then the own checks. The own
-# checks run whatever the verdict, so that each writes or clears its pending row.
-signoff: final
+# Both revisions from a clean checkout to GDS, each with the command and then its
+# own checks. Every step runs whatever the verdict before it, so that each check
+# writes or clears its pending row.
+signoff: repair
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/glaslyn_prf || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 signoff-early: place

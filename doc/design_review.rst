@@ -263,6 +263,8 @@ One fault was found.
        a long wire, while the near branch alone takes the hold delay of the
        near captures. DS 6.1 gives the far branch's budget with its wire term
        and DS 6.2 the hold rows of both branches. Fixed in the flow.
-     - Setup at SS and hold at FF on every ``res_data`` bit in the next whole
-       sign-off run (planned, R13)
+     - Run R13: setup at SS met on 383 of the 384 bits (worst -5.6 ps) and
+       hold at FF on 382 (worst -2.9 ps, two bits beside bank 5) before the
+       repair stage, against -35.2 and -13.3 ps in R12; sign-off's slack
+       check on the repaired database covers every bit
 

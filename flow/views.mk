@@ -6,6 +6,10 @@ VIEWS_BUILD   ?= build/views
 VIEWS_THREADS ?= 3
 VIEWS_CORNERS := SS TT FF
 
+# Final database of each revision: the base is closed by the repair stage
+VIEWS_VARIANT_base := base_repaired
+VIEWS_VARIANT_eco  := eco
+
 # Mode SDCs by revision
 VIEWS_SDC_base_func  := constraints/glaslyn_prf_func.sdc
 VIEWS_SDC_base_shift := constraints/glaslyn_prf_shift.sdc
@@ -20,9 +24,9 @@ views: views-base views-eco
 # database is an error here, so that views never start a flow run.
 views-base views-eco: views-%:
 	@for file in 6_final.odb 6_final.gds; do \
-	  test -f $(FLOW_WORK)/results/asap7/glaslyn_prf/$*/$$file || { \
-	    echo "views: revision $* has no $$file in $(FLOW_WORK)/results/asap7/glaslyn_prf/$*"; \
-	    echo "views: build it first ($(if $(filter eco,$*),make eco,make final))"; exit 1; }; \
+	  test -f $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_VARIANT_$*)/$$file || { \
+	    echo "views: revision $* has no $$file in $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_VARIANT_$*)"; \
+	    echo "views: build it first ($(if $(filter eco,$*),make eco,make repair))"; exit 1; }; \
 	done
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j$(VIEWS_THREADS) views-files VIEWS_REVISION=$* || exit 1; \
@@ -35,7 +39,7 @@ views-base views-eco: views-%:
 
 ifneq ($(VIEWS_REVISION),)
 
-VIEWS_RUNS := $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_REVISION)
+VIEWS_RUNS := $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_VARIANT_$(VIEWS_REVISION))
 VIEWS_OUT  := $(VIEWS_BUILD)/$(VIEWS_REVISION)
 VIEWS_MODE_SDCS := $(VIEWS_SDC_$(VIEWS_REVISION)_func) $(VIEWS_SDC_$(VIEWS_REVISION)_shift) \
                    constraints/glaslyn_prf_func.sdc constraints/glaslyn_prf_shift.sdc

@@ -85,18 +85,71 @@ with the macros (49% of the core).
 
 ``make timing-report`` times each mode at one corner a session:
 
-=====  ======  ===========  ==========  ===========  =========  ==========
-Mode   Corner  Mean arrival  Setup (ps)  Setup TNS    Hold (ps)  Hold TNS
-=====  ======  ===========  ==========  ===========  =========  ==========
-func   SS      374.8         -13.29      -70.15       +11.81     0
-func   FF      216.3         +188.44     0            -2.86      -3.13
-shift  SS      372.1         +660.81     0            +11.33     0
-shift  FF      219.1         +828.37     0            +1.12      0
-=====  ======  ===========  ==========  ===========  =========  ==========
+=====  ======  ============  ==========  =========  =========  ========
+Mode   Corner  Mean arrival  Setup (ps)  Setup TNS  Hold (ps)  Hold TNS
+=====  ======  ============  ==========  =========  =========  ========
+func   SS      374.8         -13.29      -70.15     +11.81     0
+func   FF      216.3         +188.44     0          -2.86      -3.13
+shift  SS      372.1         +660.81     0          +11.33     0
+shift  FF      219.1         +828.37     0          +1.12      0
+=====  ======  ============  ==========  =========  =========  ========
 
 The mean ``core_clk`` arrival fell from 423.4 to 374.8 ps at SS and from
-246.2 to 216.3 ps at FF against R12. The setup misses are the arbiter's grant
-registers (``one_grant_q``, ``bank_two_q``), reached through its two-read
-ripple, and no longer any ``res_data`` path. The hold misses at FF are
+246.2 to 216.3 ps at FF against R12. The worst setup misses are the arbiter's
+grant registers (``one_grant_q``, ``bank_two_q``), reached through its
+two-read ripple, and only one ``res_data`` bit misses (below). The hold misses at FF are
 three: two write-data pins of bank 5 copy 1, the far branch of bits whose
 slice lies beside bank 5 (-2.86 ps), and one scan input (-0.24 ps).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/glaslyn_prf.toml -j 6`` on the final database of the
+flow (variant base, before the repair stage) took 45 minutes beside the repair
+stage and ended with 24 checks passed. Equivalence holds with the 386 gate
+clones, and routing, DRC, LVS and the grid pass.
+
+::
+
+  PASS  equiv        6 of 6 items passed, 297 s
+  FAIL  ir           2 of 3 items passed, 1690 s
+        fail pending/drop/*: nothing fails under the pending row glaslyn_prf:ir:drop/*: remove the row
+  OPEN  slack        33 of 36 items passed, 1442 s
+        fail setup/func/SS: -0.013286 ns (at least 0), iss_src_tag[2] to u_arbiter.gen_slot[5].one_grant_q$_DFF_P_/D; 12 of 10713 endpoints miss
+        fail hold/func/FF: -0.002863 ns (at least 0), res_data[380] to gen_bank[5].u_bank.u_copy1.u_macro/wdata_in[60]; 3 of 10700 endpoints miss
+  OPEN  electrical   7 of 13 items passed, 1441 s
+        fail slew/func/SS: 143 pins over; worst place41489/A 0.1597 ns (at most 0.1)
+
+The clocks and IR checks failed only on R12's pending rows, which are now
+removed. The figures against R12:
+
+===================================  ============  ============  =========
+Figure                               R12           R13           Limit
+===================================  ============  ============  =========
+Setup at SS (ps)                     -35.2         -13.3         0
+Hold at FF (ps)                      -13.3         -2.9          0
+Pins over 100 ps at SS               133           143           0
+Clock slew at TT (ps)                79.3          58.0          60
+Port register skew at SS (ps)        64.2          39.1          53.6
+Core clock skew SS/TT/FF (ps)        108.8/102.7/  69.5/58.6/    80
+                                     97.6          52.1
+Mean ``core_clk`` arrival SS (ps)    423.4         374.8         --
+Static drop VDD/VSS (%)              5.97/5.12     2.28/2.06     3
+Power, TT (mW)                       126.9         124.1         --
+Idle standard-cell power (%)         7.1           13.1          15
+Hold buffers (% of cell area)        4.62          2.48          8
+===================================  ============  ============  =========
+
+The worst static drop now lies at a root clock buffer in a channel of the
+macro row (129.7, 53.2 um), where the grid has no M7 strap of its own, and no
+longer at a macro. Idle power rose from 7.1% to 13.1% of full load. The likely
+cause, not yet split by component, is that the ungated tree now reaches 497
+gates instead of 111, and a gate's clock pin toggles whether or not it is
+enabled. It stays under the 15% limit with
+1.9 points to spare.
+
+Every ``res_data`` bit was timed from its port at one corner a session on
+the same database: setup at SS is met on 383 of the 384 bits (worst
+-5.6 ps, ``res_data[35]``) and hold at FF on 382
+(worst -2.9 ps, ``res_data[380]`` into bank 5 copy 1, whose slice lies beside
+its bank). No ``res_data`` path carries the shared hold delay of R12.

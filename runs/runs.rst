@@ -29,4 +29,6 @@ R11   upright macros, outline     global route  -19.4     -99.0      -7.5       
 R12   384 cancel bits (try)       placement     -98.2     -5,163     --         --        --      see record   see record
 R12   upright full pass           global route  -22.6     -175.3     +6.8       0         --      66,237       7,954
 R12   (same) routed, sign-off     sign-off      -35.2     -284.8     -13.3      0         0       63,239       7,867
+R13   gate clones, split, grid    global route  -4.9      -13.1      +10.0      0         --      64,072       7,776
+R13   (same) routed, sign-off     sign-off      -13.3     -70.2      -2.9       0         0       64,072       7,689
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -12,10 +12,10 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
-# The flow variant to judge: base by default, another with -D variant=NAME
-# (base_repaired once the repair stage routes clean)
+# The flow variant to judge: the routed database after the repair stage by
+# default, another with -D variant=NAME
 [vars]
-variant = "base"
+variant = "base_repaired"
 
 [files]
 synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"

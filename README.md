@@ -12,59 +12,59 @@ predictor and an AHB-Lite control port on its own 400 MHz clock.
 
 ![Layout](runs/layout.png)
 
-*Run R12 after detailed routing: cell rails (M1, blue), M4 (red) with the
-routed wires and the macros' pins, the row of twelve upright macros (white),
-the two copies of each bank facing across a channel, and the M8 and M9
-supply straps. Drawn by `scripts/layout_picture.py`.*
+*Run R13 after detailed routing: standard cells (light blue, flops and clock
+gates dark blue) in rows of filler, decap and tap cells (grey), the row of
+twelve upright macros (dark grey) with the two copies of each bank facing
+across a channel, the signal pins on the four edges (red), and the M8 (orange)
+and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: not signed off.** The specification, reference model, Murphi
-models, RTL, testbench, constraints and the flow are in place, and the RTL is
-frozen (design specification, section 9); its one change since, from a
-failing directed test, drops the result tag of a replayed producer. The
-macros now stand upright in one row, and run R12 took the design from
-synthesis through clean detailed routing to a GDS: routing, DRC and LVS are
-clean, and the function checks pass. The whole sign-off run of R12 still
-fails on setup (-35.2 ps) and hold (-13.3 ps at FF) at the `res_` inputs,
-data and clock transition, port skew and static IR drop (5.97%). Every miss
-stands in `signoff/pending`; figures name their run, and records are in
-`runs/`.
+**Status: not signed off.** The RTL is frozen, and run R13 took it through
+clean detailed routing with a copy of each wide clock gate at every flop
+group, the result data split at its pins and own supply straps over every
+macro. Its whole sign-off run passes 24 checks, clock slew, port skew and IR
+drop among them, and every own check passes. Setup (-13.3 ps at SS on the
+arbiter's grant registers), hold (-2.9 ps at FF) and transition (143 pins at
+SS) are left to the repair stage on the routed database, whose run had not
+finished when this was written, and no figures are recorded yet. The ECO
+revision of the change order has its scripts and configuration but no run.
+Every miss stands in `signoff/pending`, figures name their run, and records
+are in `runs/`.
 
 ## Targets
 
 The targets of the statement of work are compared below with the latest
-measured figure. Sign-off figures of R12 come from its whole run on the
-final database of the base flow, before the repair stage.
+measured figure of each revision. Base figures come from the whole sign-off
+run of R13 on the final database of the flow, before the repair stage, and
+from the own checks on the same database.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6.000, 12.000 | R12 sign-off |
-| Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench |
-| Cells at synthesis | about 48,000 | 48,380 | R12 sign-off |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -35.2 ps, 41 endpoints, `res_data` into bank 0's write data | R12 sign-off |
-| Hold at SS, TT and FF, 5 ps uncertainty | 0 ps or better | +11.9 / -0.3 / -13.3 ps, 82 endpoints at FF, all at `res_` inputs | R12 sign-off |
-| Maximum data transition | 100 ps | 251 ps at SS, 133 pins | R12 sign-off |
-| Clock slew at TT | 60 ps | 79.3 ps on 5 of 4,640 register clock pins | R12 sign-off |
-| Port register skew | 53.6 ps | 64.2 ps at SS, 17 of 2,320 port registers | R12 sign-off |
-| Core clock skew, all sinks | 80 ps | 108.8 / 102.7 / 97.6 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check; sign-off's figure 101.6 ps) | R12 |
-| SLVT cells | at most 32% | 2.8% of 62,471 cells | R12 |
-| Total power, full-load window | reported | 126.9 mW: 92.7 mW macros, 8.4 mW clock tree (sign-off, TT) | R12 sign-off |
-| Idle standard-cell power | at most 15% of full load | 7.1% (2.39 of 33.70 mW at TT, workload windows) | R12 |
-| Hold buffers | under 8% of cell area | 4.62% (4,889 buffers) | R12 |
-| Static IR drop per rail | 3% | VDD 5.97%, VSS 5.12% | R12 sign-off |
-| Routed utilization | about 48% | 50.2% | R12 sign-off |
-| Detailed routing | no violation | none after 12 iterations | R12 |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R12 sign-off |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R12 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R12 sign-off |
+| Target | Limit | Base revision | Run | ECO revision |
+|---|---|---|---|---|
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R13 sign-off | not run |
+| Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL |
+| Cells at synthesis | about 48,000 | 48,380 | R13 sign-off | same netlist |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -13.3 ps, 12 endpoints, arbiter grant registers | R13 sign-off | not run |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | -2.9 ps at FF, 3 endpoints | R13 sign-off | not run |
+| Maximum data transition | 100 ps (ECO 85 ps) | 159.7 ps at SS, 143 pins | R13 sign-off | not run |
+| Clock slew at TT | 60 ps | 58.0 ps | R13 sign-off | not run |
+| Port register skew | 53.6 ps | 39.1 ps | R13 sign-off | not run |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.1 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R13 | not run |
+| Mean `core_clk` insertion delay | reported | 374.8 / 274.4 / 216.3 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R13 sign-off | not run |
+| SLVT cells | at most 32% | 2.3% of 60,306 cells | R13 | not run |
+| Total power, full-load window | reported | 124.1 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R13 sign-off | not run |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.86 mW at TT) | R13 | not run |
+| Hold buffers | under 8% of cell area | 2.48% (2,531 buffers) | R13 | not run |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R13 sign-off | not run |
+| Instances changed by the ECO | at most 4% | not applicable | | not run |
+| Routed utilization | about 48% | 49.4% | R13 sign-off | not run |
+| Detailed routing | no violation | none after 10 iterations | R13 | not run |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R13 sign-off | not run |
+| Equivalence with the synthesised netlist | proved | proved, with the 386 gate clones | R13 sign-off | not run |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R13 sign-off | same RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R13 sign-off | same RTL |
 
 The one surviving mutant inverts the reset value of the clear-counters pulse
 register, which clears counters and lane errors that the same reset has just
 cleared, so no port can show it.
-
-The whole sign-off run of R12, `signoff run signoff/glaslyn_prf.toml -D
-variant=base`, passes 21 checks. Routing, DRC and LVS failed there only on
-pending rows from R10 that no longer matched a miss, and these rows are gone.
-The run record lists the causes of the other misses and the fixes planned.
 
 There is one level, flat, so the block's own timing is its flat timing.
 
@@ -77,13 +77,14 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two branches side by side on `CI_THREADS` (4) threads: the project tests and `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement, whose legal copy then gets the floorplan and scan check, its test and `signoff run --early` |
+| `make ci` | the test command, in two branches side by side on `CI_THREADS` (4) threads: the project tests and `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement, whose legal copy then gets the floorplan and scan check, its test and `signoff run --early` (1,388 s on this machine with other runs beside it) |
 | `make test` | the reference model's unit tests and the testbench at HELD_STAGES 1, 2 and 3 |
 | `make model` | the Murphi models of the replay protocol, the handshakes and the pipeline (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
-| `make repair` | hold and transition repair on the routed database (`flow/eco.tcl`), into the variant `base_repaired`; its detailed routing does not yet finish (run record R12) |
-| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
+| `make repair` | hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, into the variant `base_repaired`, which sign-off judges |
+| `make timing-report` | each mode at SS and FF, one corner a session with the SPEF read before the SDC, as sign-off times it |
+| `make signoff` | both revisions: every stage to GDS and the repair stage, the whole sign-off run and the own checks, then the same for the ECO revision |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
 | `make eco` | the ECO revision: the repair stage under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, into the variant `eco`; no run has finished yet |

@@ -41,6 +41,12 @@ ECO_SDCS = eco/constraints/glaslyn_prf_eco_flow.sdc eco/constraints/glaslyn_prf_
 ECO_REPAIR_HOLD_MARGIN = 5
 ECO_REPAIR_SLEW_MARGIN = 5
 
+# Hold repair at FF keeps this much setup slack there. The base's 300 ps left
+# the far result data branches of the banks beside their slices at -2.3 ps on
+# R13's database under the ECO's rules, and 100 ps met hold with its margin,
+# after which the setup session restored SS setup from -19.5 ps to 0.
+ECO_REPAIR_HOLD_SETUP_MARGIN = 100
+
 # -----------------------------------------------------------------------------
 # ECO run
 # -----------------------------------------------------------------------------
@@ -53,7 +59,7 @@ eco:
 	$(MAKE) --no-print-directory repair FLOW_VARIANT=base
 	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS)
 	@key=$$( { cat $(ECO_BASE_KEYS)/repair.key; sha256sum $(ECO_SDCS) | cut -c1-64; \
-	           echo "$(ECO_REPAIR_HOLD_MARGIN) $(ECO_REPAIR_SLEW_MARGIN)"; } | sha256sum | cut -c1-64 ); \
+	           echo "$(ECO_REPAIR_HOLD_MARGIN) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_REPAIR_HOLD_SETUP_MARGIN)"; } | sha256sum | cut -c1-64 ); \
 	if [ ! -f $(ECO_START_RUNS)/6_final.odb ] || [ ! -f $(ECO_START_KEYS)/eco.key ] || \
 	   [ "$$(cat $(ECO_START_KEYS)/eco.key)" != "$$key" ]; then \
 	  rm -f $(ECO_START_KEYS)/*.key; \
@@ -68,7 +74,8 @@ eco:
 	$(MAKE) --no-print-directory repair FLOW_VARIANT=$(ECO_START) REPAIR_VARIANT=$(ECO_VARIANT) \
 	  REPAIR_SDC=eco/constraints/glaslyn_prf_eco_flow.sdc \
 	  REPAIR_FUNC_SDC=eco/constraints/glaslyn_prf_eco_func.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN)
+	  ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) \
+	  ECO_HOLD_SETUP_MARGIN=$(ECO_REPAIR_HOLD_SETUP_MARGIN)
 
 # Sign-off of the ECO revision, then its own checks
 signoff-eco: eco

@@ -153,3 +153,33 @@ the same database: setup at SS is met on 383 of the 384 bits (worst
 -5.6 ps, ``res_data[35]``) and hold at FF on 382
 (worst -2.9 ps, ``res_data[380]`` into bank 5 copy 1, whose slice lies beside
 its bank). No ``res_data`` path carries the shared hold delay of R12.
+
+ECO rules on the same database
+------------------------------
+
+The hold and setup sessions of the repair stage were run once on this
+database with the ECO's SDCs (10 ps of hold uncertainty, 85 ps transition)
+and margins of 5 ps and 5%, without routing, to size the ECO:
+
+===================================  ===============  ===============
+Figure                               Before           After
+===================================  ===============  ===============
+Hold at FF (ps)                      -7.86            -2.27
+Pins over 85 ps at SS                1,311            16
+Setup at SS (ps)                     --               0.00
+Hold at SS (ps)                      --               -2.36
+Cells added / resized                --               850 / 157
+===================================  ===============  ===============
+
+About 1.6% of the instances change, well inside the 4% budget, but hold is
+not met: the worst endpoint left is bank 5 copy 1's write data
+(``wdata_in[59]``), the far branch of a bit whose slice lies beside its
+bank. Hold repair at the fast corner keeps 300 ps of setup slack there
+(``ECO_HOLD_SETUP_MARGIN``), because that session cannot see the slow
+corner, and this guard is the likely reason that it stopped (RSZ-0064). A
+second try with a guard of 100 ps met hold at FF with its full 5 ps margin
+(+5.02 ps, 164 hold buffers). Setup at SS then read -19.5 ps and the setup
+session brought it back to 0.00 ps, but hold at SS stayed at -2.36 ps in
+both tries, because no session repairs hold at the slow corner under the
+ECO's 10 ps. The ECO revision has not been run through routing and
+sign-off.

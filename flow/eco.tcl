@@ -312,6 +312,14 @@ if {$step eq "route"} {
     utl::info FLW 64 "ECO: routing stopped with $message, $cleared nets of [llength $blocked] cells cleared for attempt [expr {$attempt + 1}]"
   }
 
+  # The router can end with violations left and no error
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if {$violations > 0} {
+    utl::error FLW 66 "ECO: detailed routing left $violations violations"
+  }
+
   set_placement_padding -instances $padded -left 0 -right 0
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -6,8 +6,9 @@ VIEWS_BUILD   ?= build/views
 VIEWS_THREADS ?= 3
 VIEWS_CORNERS := SS TT FF
 
-# Final database of each revision: the base is closed by the repair stage
-VIEWS_VARIANT_base := base_repaired
+# Final database of each revision. The base's comes from the flow until the
+# repair stage on its routed database routes clean.
+VIEWS_VARIANT_base := base
 VIEWS_VARIANT_eco  := eco
 
 # Mode SDCs by revision
@@ -26,7 +27,7 @@ views-base views-eco: views-%:
 	@for file in 6_final.odb 6_final.gds; do \
 	  test -f $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_VARIANT_$*)/$$file || { \
 	    echo "views: revision $* has no $$file in $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_VARIANT_$*)"; \
-	    echo "views: build it first ($(if $(filter eco,$*),make eco,make repair))"; exit 1; }; \
+	    echo "views: build it first ($(if $(filter eco,$*),make eco,make final))"; exit 1; }; \
 	done
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j$(VIEWS_THREADS) views-files VIEWS_REVISION=$* || exit 1; \

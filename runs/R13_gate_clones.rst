@@ -154,6 +154,40 @@ the same database: setup at SS is met on 383 of the 384 bits (worst
 (worst -2.9 ps, ``res_data[380]`` into bank 5 copy 1, whose slice lies beside
 its bank). No ``res_data`` path carries the shared hold delay of R12.
 
+Repair stage on the routed database
+-----------------------------------
+
+``make repair`` (6 threads) ran its sessions one corner each on R13's final
+database:
+
+===================================  ==========  ==========
+Figure, stage's own view             Before      After
+===================================  ==========  ==========
+Hold at FF (ps)                      -2.86       +2.73
+Setup at SS (ps)                     -13.29      +0.25
+Pins over 100 ps at SS               143         10
+===================================  ==========  ==========
+
+It added 474 cells and resized 28 (0.78% of 64,072) and routed 947 nets
+again. Detailed routing stopped in its second iteration on a pin of an
+unchanged macro:
+
+::
+
+  [ERROR DRT-1231] Pin gen_bank\[1\].u_bank.u_copy1.u_macro/wdata_in[34] does not have access point
+  [INFO FLW-0064] ECO: routing stopped with DRT-1231, 414 nets of 3 cells cleared for attempt 2
+
+The retry cleared the nets of that macro and its neighbours. Its iterations
+left 10,630, 3,753, 3,520, 3,169, 3,146 and then 3,138 violations in every
+one of the next 58 iterations, and the stage went on to its report without an
+error, so it was stopped. The violations are shorts and spacing on M2 to M6
+with new nets and the supply rails, 59% of them in the south band below the
+macro row (x from 60 to 140 um, y under 40 um). Why the router left them was
+not found. The stage now stops
+with FLW-0066 when routing leaves violations, and ``make signoff`` judges the
+flow's final database until the stage routes clean. Sign-off did not judge
+the repaired database.
+
 ECO rules on the same database
 ------------------------------
 

@@ -31,4 +31,5 @@ R12   upright full pass           global route  -22.6     -175.3     +6.8       
 R12   (same) routed, sign-off     sign-off      -35.2     -284.8     -13.3      0         0       63,239       7,867
 R13   gate clones, split, grid    global route  -4.9      -13.1      +10.0      0         --      64,072       7,776
 R13   (same) routed, sign-off     sign-off      -13.3     -70.2      -2.9       0         0       64,072       7,689
+R13   repair stage, routed        stopped       +0.25     --         +2.73      --        3,138   64,546       see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -12,10 +12,10 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
-# The flow variant to judge: the routed database after the repair stage by
-# default, another with -D variant=NAME
+# The flow variant to judge: the flow's final database by default, another with
+# -D variant=NAME (base_repaired once the repair stage routes clean)
 [vars]
-variant = "base_repaired"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"

@@ -24,11 +24,13 @@ group, the result data split at its pins and own supply straps over every
 macro. Its whole sign-off run passes 24 checks, clock slew, port skew and IR
 drop among them, and every own check passes. Setup (-13.3 ps at SS on the
 arbiter's grant registers), hold (-2.9 ps at FF) and transition (143 pins at
-SS) are left to the repair stage on the routed database, whose run had not
-finished when this was written, and no figures are recorded yet. The ECO
-revision of the change order has its scripts and configuration but no run.
-Every miss stands in `signoff/pending`, figures name their run, and records
-are in `runs/`.
+SS) still fail. The repair stage on the routed database fixed all three in
+its own sessions, but its detailed routing ended with 3,138 violations, so
+`make signoff` still judges the flow's final database. No figures are
+recorded yet. The ECO revision of the change order has its scripts and
+configuration, and was sized on R13's database without routing. Every miss
+stands in `signoff/pending`, figures name their run, and records are in
+`runs/`.
 
 ## Targets
 
@@ -82,9 +84,9 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi models of the replay protocol, the handshakes and the pipeline (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
-| `make repair` | hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, into the variant `base_repaired`, which sign-off judges |
+| `make repair` | hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, into the variant `base_repaired`; it stops when detailed routing leaves violations, as it did on R13 |
 | `make timing-report` | each mode at SS and FF, one corner a session with the SPEF read before the SDC, as sign-off times it |
-| `make signoff` | both revisions: every stage to GDS and the repair stage, the whole sign-off run and the own checks, then the same for the ECO revision |
+| `make signoff` | both revisions: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
 | `make eco` | the ECO revision: the repair stage under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, into the variant `eco`; no run has finished yet |

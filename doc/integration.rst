@@ -48,8 +48,8 @@ run at 100 MHz.
 The port budgets count from the mean arrival of each clock at the block's
 registers. The SoC clock tree must therefore balance its own sinks against that
 mean arrival, which the block's Liberty view gives as its clock insertion
-delay. In the sign-off run of R12 the mean ``core_clk`` arrival was 423.4 ps
-at SS, 311.6 ps at TT and 246.2 ps at FF.
+delay. In the sign-off run of R13 the mean ``core_clk`` arrival was 374.8 ps
+at SS, 274.4 ps at TT and 216.3 ps at FF.
 
 3. Pins and port budgets
 ========================
@@ -153,12 +153,13 @@ the core from y = 1.07 to 104.50 um. The first VSS strap starts at
 x = 7.24 um and the first VDD strap 3.2 um east of it (abstract of R12).
 
 The block's static IR drop is at most 3% on each rail, counted from its own M9
-pins with 2.5 mW for each macro and the workload's standard-cell activity.
-The drop of the SoC grid up to those pins adds to the block's own. The SoC must
-therefore budget its share of the total drop so that its grid drop to the pins
-plus the block's 3% stays within the SoC's limit. Note that the block does not
-meet its share yet. The sign-off run of R12 measured 5.97% on VDD and 5.12% on
-VSS, with the peaks at the macros.
+pins. The specification takes 2.5 mW for each macro. Sign-off takes the
+macros' Liberty power at the workload instead, about 7.7 mW each, which is
+the harder case. The drop of the SoC grid up to those pins adds to the
+block's own, so the SoC must budget its share of the total drop so that its
+grid drop to the pins plus the block's 3% stays within the SoC's limit. The
+sign-off run of R13 measured 2.28% on VDD and 2.06% on VSS, with the peaks at
+a root clock buffer in a channel of the macro row.
 
 Standard-cell power at idle, with clocks running and no traffic, is at most 15%
 of full load. The full-load and idle figures are produced by the sustained
@@ -222,18 +223,18 @@ files stand without the project's scripts. The ECO revision's SDC files carry
 
 The views of R12's final database (base revision) were written with three
 sessions side by side on one thread each, in 377 s. Their sizes are listed
-below. The ECO revision's views are to be filled from run R13.
+below. No ECO database exists yet, so the ECO revision has no views.
 
 ==========================  ============  ===========================
 File                        Base (R12)    ECO
 ==========================  ============  ===========================
-``glaslyn_prf.gds``         105.1 MB      to be filled from run R13
-``glaslyn_prf.lef``         268 kB        to be filled from run R13
-each ``.lib``               1.46 MB       to be filled from run R13
-``glaslyn_prf.v``           7.2 MB        to be filled from run R13
-each ``.spef``              139.2 MB      to be filled from run R13
-``glaslyn_prf_func.sdc``    0.81 MB       to be filled from run R13
-``glaslyn_prf_shift.sdc``   0.77 MB       to be filled from run R13
+``glaslyn_prf.gds``         105.1 MB      not built
+``glaslyn_prf.lef``         268 kB        not built
+each ``.lib``               1.46 MB       not built
+``glaslyn_prf.v``           7.2 MB        not built
+each ``.spef``              139.2 MB      not built
+``glaslyn_prf_func.sdc``    0.81 MB       not built
+``glaslyn_prf_shift.sdc``   0.77 MB       not built
 ==========================  ============  ===========================
 
 10. Estimates

@@ -126,5 +126,17 @@ export ECO_HOLD_MARGIN ?= 10
 export ECO_SLEW_MARGIN ?= 15
 
 # Setup slack at the fast corner that hold repair leaves. In R12 the paths that
-# miss setup at the slow corner by 35 ps still had 142 ps at the fast one.
-export ECO_HOLD_SETUP_MARGIN ?= 300
+# miss setup at the slow corner by 35 ps still had 142 ps at the fast one. On
+# R13's database 300 ps left hold at +2.73 ps (RSZ-0064), short of the 10 ps
+# margin, and 100 ps met it; the setup session then repairs the slow corner.
+export ECO_HOLD_SETUP_MARGIN ?= 100
+
+# Setup margin at the slow corner, for the hold session there and for setup
+# repair. Routing every signal net again moves slack by a few ps either way
+# (signoff help closing, asap7: within 7 ps), and R13 lost 13 ps of setup from
+# global to detailed routing.
+export ECO_SETUP_MARGIN ?= 10
+
+# Wires routed again in the repair stage: all signal nets, or only the nets of
+# changed cells (flow/eco.tcl says why all is the default)
+export ECO_ROUTE_CLEAR ?= all

@@ -8,10 +8,11 @@
 # a compromise pin, so each corner is timed as sign-off times it.
 set step $::env(ECO_STEP)
 set inputs [dict create \
-  hold   $::env(ECO_SOURCE_ODB) \
-  setup  $::env(RESULTS_DIR)/6_0_1_hold.odb \
-  route  $::env(RESULTS_DIR)/6_0_2_setup.odb \
-  report $::env(RESULTS_DIR)/6_final.odb]
+  hold      $::env(ECO_SOURCE_ODB) \
+  hold_slow $::env(RESULTS_DIR)/6_0_1_hold.odb \
+  setup     $::env(RESULTS_DIR)/6_0_2_hold_slow.odb \
+  route     $::env(RESULTS_DIR)/6_0_3_setup.odb \
+  report    $::env(RESULTS_DIR)/6_final.odb]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -139,13 +140,9 @@ if {$step eq "hold"} {
 # Slew and setup, at the slow corner
 # -----------------------------------------------------------------------------
 
-if {$step eq "setup"} {
-  load_timing $::env(ECO_SLOW_SPEF)
-  set frozen [frozen_cells $block]
-
-  # Nets that hold repair split keep the SPEF of the whole net, so they and the
-  # new ones are estimated from placement instead
-  set before [read_placement]
+# Nets that an earlier session split keep the SPEF of the whole net, so they and
+# the new ones are estimated from placement instead
+proc estimate_split_nets {block before} {
   set split {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -162,16 +159,51 @@ if {$step eq "setup"} {
     }
   }
   utl::info FLW 65 "ECO: [dict size $split] nets estimated from placement"
+}
+
+# -----------------------------------------------------------------------------
+# Hold, at the slow corner
+# -----------------------------------------------------------------------------
+
+# A revision whose hold uncertainty is larger can miss hold at the slow corner
+# too, which the fast corner's session does not see. Setup is guarded by the
+# setup session's own margin here, since this is the corner where it binds.
+if {$step eq "hold_slow"} {
+  load_timing $::env(ECO_SLOW_SPEF)
+  set frozen [frozen_cells $block]
+  set before [read_placement]
+  estimate_split_nets $block $before
+  report_corner "Before hold repair"
+
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  restore_frozen $frozen $before
+
+  report_corner "After hold repair"
+  write_db $::env(RESULTS_DIR)/6_0_2_hold_slow.odb
+}
+
+# -----------------------------------------------------------------------------
+# Slew and setup, at the slow corner
+# -----------------------------------------------------------------------------
+
+if {$step eq "setup"} {
+  load_timing $::env(ECO_SLOW_SPEF)
+  set frozen [frozen_cells $block]
+  set before [read_placement]
+  estimate_split_nets $block $before
   report_corner "Before slew and setup repair"
 
+  # The setup margin covers the change in parasitics when the signal nets are
+  # routed again (ECO_ROUTE_CLEAR)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -verbose
   restore_frozen $frozen $before
 
   report_corner "After slew and setup repair"
-  write_db $::env(RESULTS_DIR)/6_0_2_setup.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_2_setup.sdc
+  write_db $::env(RESULTS_DIR)/6_0_3_setup.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_3_setup.sdc
 }
 
 # -----------------------------------------------------------------------------
@@ -268,8 +300,39 @@ if {$step eq "route"} {
     return [dict size $nets]
   }
 
+  # With ECO_ROUTE_CLEAR = changed, only the nets of changed cells are routed
+  # again. On R13 that left 3,138 violations beside the new cells in the south
+  # band that 58 iterations did not clear, while the untouched wires around
+  # them stayed in place. With all, every signal net's wires are destroyed and
+  # its guide kept, so the router works as in the route stage; the clock nets,
+  # which repair does not touch, keep their wires.
   set cleared [clear_wires $changed]
   utl::info FLW 61 "ECO: $cleared nets of [llength $changed] cells routed again"
+  if {$::env(ECO_ROUTE_CLEAR) eq "all"} {
+    set kept 0
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set clocked [expr {[$net getSigType] eq "CLOCK"}]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      set wire [$net getWire]
+      if {$clocked} {
+        incr kept
+      } elseif {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    utl::info FLW 67 "ECO: wires of $destroyed more signal nets destroyed, guides kept; $kept clock nets keep their wires"
+  } elseif {$::env(ECO_ROUTE_CLEAR) ne "changed"} {
+    utl::error FLW 68 "ECO_ROUTE_CLEAR is $::env(ECO_ROUTE_CLEAR), not all or changed"
+  }
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -326,8 +389,8 @@ if {$step eq "route"} {
   check_placement
 
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/6_0_2_setup.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  file copy -force $::env(RESULTS_DIR)/6_0_2_setup.sdc $::env(RESULTS_DIR)/6_final.sdc
+  file copy -force $::env(RESULTS_DIR)/6_0_3_setup.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_0_3_setup.sdc $::env(RESULTS_DIR)/6_final.sdc
 }
 
 # -----------------------------------------------------------------------------

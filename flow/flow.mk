@@ -160,7 +160,8 @@ REPAIR_SPEF     ?= $(FLOW_RUNS)/6_final.spef
 REPAIR_RUNS      = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(REPAIR_VARIANT)
 REPAIR_INPUTS    = flow/eco.tcl $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
 REPAIR_SETTINGS  = $(PNR_SETTINGS) $(REPAIR_VARIANT) $(REPAIR_SDC) $(REPAIR_FUNC_SDC) \
-                   $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_HOLD_SETUP_MARGIN)
+                   $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_HOLD_SETUP_MARGIN) \
+                   $(ECO_SETUP_MARGIN) $(ECO_ROUTE_CLEAR)
 
 REPAIR_ARGS = FLOW_VARIANT=$(REPAIR_VARIANT) \
               ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb \
@@ -174,8 +175,9 @@ REPAIR_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(REPAIR_ARGS)
 # One ORFS call a session, chained after the stage's first
 REPAIR_SESSIONS = \
   $(REPAIR_ARGS) CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
-  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=setup RUN_LOG_NAME_STEM=6_0_2_setup run && \
-  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=route RUN_LOG_NAME_STEM=6_0_3_route run && \
+  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
+  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=setup RUN_LOG_NAME_STEM=6_0_3_setup run && \
+  $(REPAIR_ORFS) CORNERS=slow ECO_STEP=route RUN_LOG_NAME_STEM=6_0_4_route run && \
   $(REPAIR_ORFS) do-6_report do-gds && \
   $(REPAIR_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
   $(REPAIR_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run

@@ -197,6 +197,20 @@ if {$step eq "setup"} {
   # The setup margin covers the change in parasitics when the signal nets are
   # routed again (ECO_ROUTE_CLEAR)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+  # repair_design judges a net by its Steiner estimate when it buffers it, so
+  # a routed net whose wires are longer than that keeps its miss: on R13's
+  # database 13 pins on 4 nets stayed over 100 ps at SS. A second pass with the
+  # signal wire estimate at three times the resistance and one and a half times
+  # the capacitance buffers those nets, which the SPEF still shows over the
+  # limit, and leaves the others alone. The nets it makes are then estimated
+  # again with the platform's values.
+  set_wire_rc -signal -resistance 9.69e-02 -capacitance 2.60e-01
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_split_nets $block $before
+  report_corner "After slew repair"
+
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
     -skip_gate_cloning -skip_buffer_removal -verbose
   restore_frozen $frozen $before

@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: all ci ci-function ci-layout ci-floorplan ci-floorplan-test ci-early test cases model \
         signoff signoff-base signoff-early clean
 
-all: final
+all: close
 
 include flow/flow.mk
 include flow/views.mk
@@ -77,7 +77,7 @@ ci-early:
 # Both revisions from a clean checkout to GDS, each with the command and then its
 # own checks. Every step runs whatever the verdict before it, so that each check
 # writes or clears its pending row.
-signoff: final
+signoff: close
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/glaslyn_prf || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -2,15 +2,15 @@
 # eco.mk: hold and transition ECO on the closed base revision
 # -----------------------------------------------------------------------------
 
-# The base revision is closed first, by the repair stage on its routed database
-# (variant base_repaired), and that final database is copied into a variant of
-# its own, from which the repair stage writes the variant eco. The base's
-# scripts, RTL and results stay as they are.
+# The base revision is closed first, by the repair stage and the closing round
+# on its routed database (variant base_closed), and that final database is
+# copied into a variant of its own, from which the repair stage writes the
+# variant eco. The base's scripts, RTL and results stay as they are.
 ECO_VARIANT    := eco
 ECO_START      := eco_start
 ECO_START_RUNS  = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_START)
 ECO_START_KEYS  = $(FLOW_WORK)/keys/$(ECO_START)
-ECO_BASE_RUNS   = $(FLOW_WORK)/results/asap7/glaslyn_prf/base_repaired
+ECO_BASE_RUNS   = $(FLOW_WORK)/results/asap7/glaslyn_prf/base_closed
 ECO_BASE_KEYS   = $(FLOW_WORK)/keys/base
 ECO_RUNS        = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_VARIANT)
 
@@ -56,9 +56,9 @@ ECO_REPAIR_HOLD_SETUP_MARGIN = 100
 # The start variant is copied again whenever the base's final key, the ECO's
 # SDCs or its margins change
 eco:
-	$(MAKE) --no-print-directory repair FLOW_VARIANT=base
+	$(MAKE) --no-print-directory close FLOW_VARIANT=base
 	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS)
-	@key=$$( { cat $(ECO_BASE_KEYS)/repair.key; sha256sum $(ECO_SDCS) | cut -c1-64; \
+	@key=$$( { cat $(ECO_BASE_KEYS)/close.key; sha256sum $(ECO_SDCS) | cut -c1-64; \
 	           echo "$(ECO_REPAIR_HOLD_MARGIN) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_REPAIR_HOLD_SETUP_MARGIN)"; } | sha256sum | cut -c1-64 ); \
 	if [ ! -f $(ECO_START_RUNS)/6_final.odb ] || [ ! -f $(ECO_START_KEYS)/eco.key ] || \
 	   [ "$$(cat $(ECO_START_KEYS)/eco.key)" != "$$key" ]; then \

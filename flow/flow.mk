@@ -103,7 +103,7 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-global place-legal cts route final timing-report repair
+.PHONY: synth floorplan place place-global place-legal cts route final timing-report repair close
 
 synth: $(FLOW_PACKAGE)
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),$(comma)Synthesis,$(SYNTH_SETTINGS),do-yosys-canonicalize do-yosys do-1_synth,$(DONT_USE_SYNTH))
@@ -186,6 +186,38 @@ repair: final
 	@mkdir -p $(REPAIR_RUNS)
 	cp $(FLOW_RUNS)/1_2_yosys.v $(REPAIR_RUNS)/1_2_yosys.v
 	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(REPAIR_SETTINGS),$(REPAIR_SESSIONS),$(DONT_USE_PNR))
+
+# Last setup and transition misses of the repaired database, mended from its
+# routed SPEF with as little new wiring as possible (flow/eco_close.tcl), and
+# only the nets of cells whose footprint changed routed again, into the variant
+# $(FLOW_VARIANT)_closed (flow/eco_route.tcl). Setup is repaired by Vt swaps
+# alone, to a 5 ps margin, and transition to the limit with a 3% margin, since
+# the slews are the routed ones.
+CLOSE_VARIANT  ?= $(REPAIR_VARIANT:_repaired=)_closed
+CLOSE_RUNS      = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(CLOSE_VARIANT)
+CLOSE_INPUTS    = flow/eco_close.tcl flow/eco_route.tcl $(REPAIR_INPUTS)
+CLOSE_SETTINGS  = $(REPAIR_SETTINGS) $(CLOSE_VARIANT)
+CLOSE_ARGS = FLOW_VARIANT=$(CLOSE_VARIANT) \
+             ECO_SOURCE_ODB=$(REPAIR_RUNS)/6_final.odb \
+             ECO_SLOW_SPEF=$(REPAIR_RUNS)/6_final_slow.spef \
+             ECO_FAST_SPEF=$(REPAIR_RUNS)/6_final_fast.spef \
+             ECO_SDC=$(abspath $(REPAIR_SDC)) \
+             GLASLYN_FUNC_SDC=$(abspath $(REPAIR_FUNC_SDC)) \
+             ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=3
+CLOSE_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+CLOSE_SESSIONS = \
+  $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_3_close run && \
+  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+    RUN_LOG_NAME_STEM=6_0_4_route run && \
+  $(CLOSE_ORFS) do-6_report do-gds && \
+  $(CLOSE_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
+  $(CLOSE_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run
+
+close: repair
+	@mkdir -p $(CLOSE_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(CLOSE_VARIANT)
+	cp $(REPAIR_RUNS)/1_2_yosys.v $(CLOSE_RUNS)/1_2_yosys.v
+	$(call flow_stage,close,repair,$(CLOSE_INPUTS),Repair,$(CLOSE_SETTINGS),$(CLOSE_SESSIONS),$(DONT_USE_PNR))
 
 $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 	@mkdir -p $(dir $@)

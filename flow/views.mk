@@ -6,9 +6,8 @@ VIEWS_BUILD   ?= build/views
 VIEWS_THREADS ?= 3
 VIEWS_CORNERS := SS TT FF
 
-# Final database of each revision. The base's comes from the flow until the
-# repair stage on its routed database routes clean.
-VIEWS_VARIANT_base := base
+# Final database of each revision: the base's is the closing round's
+VIEWS_VARIANT_base := base_closed
 VIEWS_VARIANT_eco  := eco
 
 # Mode SDCs by revision

@@ -2,7 +2,7 @@
 # own_checks.mk: the project's own checks beside signoff
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base
+OWN_CHECKS_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base_closed
 OWN_CHECKS_WORK    ?= build/own_checks
 
 .PHONY: own-checks scan-sim four-state physical-checks idle-power test-own-checks \
@@ -41,7 +41,7 @@ test-own-checks:
 # ECO revision
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS_BASE_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base_repaired
+OWN_CHECKS_BASE_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base_closed
 OWN_CHECKS_ECO_RESULTS  ?= build/flow/results/asap7/glaslyn_prf/eco
 
 # The base revision's checks again on the ECO's database, each under a key of

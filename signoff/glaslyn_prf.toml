@@ -12,10 +12,11 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
-# The flow variant to judge: the flow's final database by default, another with
-# -D variant=NAME (base_repaired once the repair stage routes clean)
+# The flow variant to judge: the closing round's database (make close) by
+# default, another with -D variant=NAME (base for the flow's final database,
+# base_repaired for the repair stage's)
 [vars]
-variant = "base"
+variant = "base_closed"
 
 [files]
 synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"

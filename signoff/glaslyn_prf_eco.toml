@@ -45,7 +45,7 @@ sdc  = ["eco/constraints/glaslyn_prf_eco_shift.sdc"]
 # kept, because the ECO may resize or move up to 4% of the instances. It adds
 # only buffers and resizes cells, which logic allows, so nothing is excepted.
 [frozen]
-start  = "build/flow/results/asap7/glaslyn_prf/base_repaired/6_final.odb"
+start  = "build/flow/results/asap7/glaslyn_prf/base_closed/6_final.odb"
 keep   = ["clock_tree", "logic", "ports", "pins", "pin_order", "outline"]
 reason = "hold and transition ECO on the routed base revision"
 

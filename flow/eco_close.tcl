@@ -1,0 +1,233 @@
+# -----------------------------------------------------------------------------
+# eco_close.tcl: last setup and transition misses of a routed database
+# -----------------------------------------------------------------------------
+
+# The repair stage (eco.tcl) routes every signal net again, which moves slack by
+# up to 30 ps against the wires that it repaired on: on R13 its estimate of
+# +10.0 ps setup came out at -19.9 ps after routing, with 17 pins over the
+# transition limit, most of them on its own new nets. This session mends what
+# is left with as little new wiring as it can, from the routed SPEF:
+#   - setup by threshold voltage swaps only (repair_timing -sequence vt_swap);
+#     a cell of another Vt has the same footprint and pins, so its wires stay;
+#   - transition by a stronger driver of the same kind, and where that is not
+#     enough by repair_design with a pessimistic wire estimate, which buffers
+#     only the nets that the SPEF shows over the limit.
+# It writes the inputs of the route session (eco_route.tcl), which then routes
+# only the nets of cells whose footprint changed, and nets without wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE_ODB)
+remove_fillers
+
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set block  [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+
+proc report_corner {label} {
+  puts "$label, corner $::corner"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 2
+  utl::info FLW 62 "$label: [sta::max_slew_violation_count] pins over the transition limit"
+}
+
+# The SDC is read after the parasitics, as in eco.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef -corner $corner $::env(ECO_SLOW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $::env(ECO_SLOW_SPEF)
+
+# Placement and masters before any change
+set before {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+
+# Frozen: the cells on clock nets, the macros and the registers, as in eco.tcl
+set frozen {}
+foreach net [$block getNets] {
+  set clocked [expr {[$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      dict set frozen [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set frozen [$inst getName] 1
+  }
+}
+foreach cell [all_registers -cells] {
+  dict set frozen [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+report_corner "Routed"
+
+# -----------------------------------------------------------------------------
+# Transition
+# -----------------------------------------------------------------------------
+
+# Pins over the limit, from the report, and the drivers of their nets
+proc slew_drivers {frozen} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 2
+  set text [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {![dict exists $frozen [$inst getName]]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+# Masters of one kind and Vt by drive, weakest first
+set ladders {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $name -> kind drive fast vt]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      dict lappend ladders "$kind $vt" [list [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}] $name]
+    }
+  }
+}
+
+proc stronger {ladders name} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $name -> kind drive fast vt]} {
+    return ""
+  }
+  set ladder {}
+  foreach entry [lsort -real -index 0 [dict get $ladders "$kind $vt"]] {
+    lappend ladder [lindex $entry 1]
+  }
+  set index [lsearch -exact $ladder $name]
+  if {$index < 0 || $index + 1 >= [llength $ladder]} {
+    return ""
+  }
+  return [lindex $ladder [expr {$index + 1}]]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers [slew_drivers $frozen]
+  set swapped 0
+  dict for {name inst} $drivers {
+    set master [stronger $ladders [[$inst getMaster] getName]]
+    if {$master ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr swapped
+    }
+  }
+  utl::info FLW 70 "Close: pass $pass, [dict size $drivers] drivers of pins over the limit, $swapped made stronger"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# The swaps above were made in the database, which leaves the parasitics'
+# state unknown to repair (EST-0104): the estimate is made again and the SPEF
+# read over it, as when loading. The stronger drivers keep their nets' wires.
+estimate_parasitics -placement
+read_spef -corner $corner $::env(ECO_SLOW_SPEF)
+
+# Nets still over the limit get buffers, judged with a pessimistic estimate so
+# that the routed nets that the SPEF shows over the limit are buffered
+set_wire_rc -signal -resistance 9.69e-02 -capacitance 2.60e-01
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+source $::env(PLATFORM_DIR)/setRC.tcl
+set new_nets {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set new_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [get_nets *] {
+  if {[dict exists $new_nets [[sta::sta_to_db_net $net] getName]]} {
+    est::estimate_parasitic_net $net
+  }
+}
+report_corner "After transition repair"
+
+# -----------------------------------------------------------------------------
+# Setup, by threshold voltage only
+# -----------------------------------------------------------------------------
+
+# Cells that repair_timing changes only in their Vt keep their footprint and
+# pins, so they go into the route step's reference with their new master and
+# keep their wires. A cell changed by the transition repair above is routed
+# again whatever happens here.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
+  -skip_last_gasp -verbose
+
+set kept 0
+set other 0
+set stream [open $::env(OBJECTS_DIR)/eco_placement.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set entry [dict get $before $name]
+  set old [dict get $masters $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    regsub {_ASAP7_75t_[A-Z]+$} $old {} old_kind
+    regsub {_ASAP7_75t_[A-Z]+$} $new {} new_kind
+    if {$old_kind eq $new_kind && [lindex $entry 0] eq $old &&
+        [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster $old] getWidth]} {
+      set entry [lreplace $entry 0 0 $new]
+      incr kept
+    } else {
+      incr other
+    }
+  }
+  puts $stream [list $name {*}$entry]
+}
+close $stream
+utl::info FLW 71 "Close: setup repair swapped $kept cells to another Vt, which keep their wires, and changed $other others"
+
+report_corner "After setup repair"
+write_db $::env(RESULTS_DIR)/6_0_3_setup.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_3_setup.sdc

@@ -154,8 +154,8 @@ the same database: setup at SS is met on 383 of the 384 bits (worst
 (worst -2.9 ps, ``res_data[380]`` into bank 5 copy 1, whose slice lies beside
 its bank). No ``res_data`` path carries the shared hold delay of R12.
 
-Repair stage on the routed database
------------------------------------
+Repair stage on the routed database, first try
+----------------------------------------------
 
 ``make repair`` (6 threads) ran its sessions one corner each on R13's final
 database:
@@ -217,3 +217,97 @@ session brought it back to 0.00 ps, but hold at SS stayed at -2.36 ps in
 both tries, because no session repairs hold at the slow corner under the
 ECO's 10 ps. The ECO revision has not been run through routing and
 sign-off.
+
+Repair stage, second try: every signal net routed again
+-------------------------------------------------------
+
+The first try's iterations 0 and 1 each took about 20 minutes, as long as
+in the route stage, so the router was working on the whole die anyway. The
+stage was changed (eff82bc, 4359670) to destroy the wires of every signal
+net and keep the guides, so that detailed routing starts as in the route
+stage; the 1,384 clock nets keep their wires. Hold repair at FF now keeps
+100 ps of setup slack there (300 ps had stopped it at +2.73 ps), a session
+repairs hold at SS, setup is repaired to a 10 ps margin, and a second
+transition pass with a pessimistic wire estimate buffers the routed nets
+that the SPEF still shows over the limit (13 pins on 4 nets after the first
+pass, up to 131 ps). ``make repair FLOW_VARIANT=base FLOW_THREADS=12`` took
+7,027 s:
+
+=====================================  ==========  ===========  ===========
+Figure                                 Before      Stage, est.  Routed
+=====================================  ==========  ===========  ===========
+Setup at SS (ps)                       -13.29      +10.02       -19.86
+Setup TNS at SS (ps)                   -70.15      0            -64.01
+Hold at FF (ps)                        -2.86       +10.02       +2.04
+Hold at SS (ps)                        +11.81      +9.32        +9.37
+Pins over 100 ps at SS                 143         0            17
+=====================================  ==========  ===========  ===========
+
+The stage added 514 cells (164 hold buffers) and resized 90, 0.94% of the
+instances. Detailed routing converged in nine iterations (38,412, 7,365,
+5,440, 637, 39, 1, 1, 0) in 87 minutes with a peak of 24.5 GB. The routed
+column is the stage's own report, one corner a session from its own
+extraction. Routing every net again moved slack by up to 30 ps against the
+wires that the stage had repaired on: the worst path is now the arbiter's
+read address into bank 0 copy 1 (``raddr_in[2]``), through one of the
+stage's own transition buffers, whose input net now reads 117 ps. Most of
+the 17 pins over the limit lie on nets that the stage made.
+
+A whole run of ``signoff run signoff/glaslyn_prf.toml -j 8`` on this
+database, with the configuration's variant then set to base_repaired
+(36 minutes), passed 23 checks, clocks, IR drop, DRC, equivalence and hold
+among them, and failed:
+
+::
+
+  FAIL  lvs          6 of 7 items passed, 489 s
+        fail opens: 85 of 63130 nets open: net51142 (place37365/A on M1 at 93.349 88.902 um does not reach _78125_/A), ...
+  FAIL  slack        35 of 37 items passed, 580 s
+        fail setup/func/SS: -0.019863 ns (at least 0), u_arbiter.request_valid[1]$_DFF_P_/QN to gen_bank[0].u_bank.u_copy1.u_macro/raddr_in[2]; 6 of 10713 endpoints miss
+  OPEN  electrical   9 of 13 items passed, 579 s
+        fail slew/func/SS: 17 pins over; worst _57717_/A1 0.1339 ns (at most 0.1)
+
+The 85 open nets have neither wires nor guides. They are nets of new cells
+that legalisation left where repair had put them: the stage marked a net for
+the global router by moving its cell to where it already stood, which marks
+nothing, so those nets got no guide, and the detailed router left them
+without wires and counted no violation. The same gap was in the first try.
+
+Closing round
+-------------
+
+``make close`` (29b9272) mends what the repair stage leaves from its routed
+SPEF, with as little new wiring as it can, into the variant base_closed:
+
+- setup by Vt swaps only (``repair_timing -sequence vt_swap``); a cell of
+  another Vt has the same footprint and pins, so it keeps its wires;
+- transition by the next stronger driver of the same kind, three passes, and
+  then buffers on the nets still over the limit, judged with the
+  pessimistic wire estimate;
+- routing of the nets of changed cells and of every net without wires, each
+  handed to the global router by name (``grt::add_net_to_route``), with every
+  other cell locked and every other wire kept, and a failure if any net is
+  left without wires (``flow/eco_route.tcl``).
+
+On the repair stage's database it made 9 drivers stronger, added 12
+buffers and swapped 18 cells to another Vt, and routed 116 nets again, 97 of
+them without wires before (the 85 and the new buffers' outputs):
+
+=====================================  ==========  ===========
+Figure (SS, stage's own estimate)      Repaired    Closed, est.
+=====================================  ==========  ===========
+Setup at SS (ps)                       -19.86      +5.30
+Hold at SS (ps)                        +9.37       +9.37
+Pins over 100 ps at SS                 17          0
+=====================================  ==========  ===========
+
+The route session did not bring the open nets to an end. Handing the nets
+to the incremental global router by name (``grt::add_net_to_route``) left 82
+of them without wires, and so did moving one cell of each by a site and back
+(305 nets routed again, 109 cells moved); detailed routing converged to no
+violations both times, and the session's own count of nets without wires
+(FLW-0072) stopped it. A third try, which gives each net that the global
+router leaves without a guide one of its own over its pins, was in detailed
+routing when the machine was shut down, and its result was lost with the
+build folder. No closed database of R13 exists, and R13 ends unsigned. The
+next run (R14) starts again from the RTL on a new machine.

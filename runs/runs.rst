@@ -32,4 +32,6 @@ R12   (same) routed, sign-off     sign-off      -35.2     -284.8     -13.3      
 R13   gate clones, split, grid    global route  -4.9      -13.1      +10.0      0         --      64,072       7,776
 R13   (same) routed, sign-off     sign-off      -13.3     -70.2      -2.9       0         0       64,072       7,689
 R13   repair stage, routed        stopped       +0.25     --         +2.73      --        3,138   64,546       see record
+R13   every net again, 85 open    sign-off      -19.9     -64.0      +2.0       0         0       64,586       7,744
+R13   closing round, 82 open      stopped       --        --         --         --        0       --           see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

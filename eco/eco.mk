@@ -51,31 +51,58 @@ ECO_REPAIR_HOLD_SETUP_MARGIN = 100
 # ECO run
 # -----------------------------------------------------------------------------
 
-.PHONY: eco signoff-eco
+.PHONY: eco eco-round signoff-eco
 
-# The start variant is copied again whenever the base's final key, the ECO's
-# SDCs or its margins change
+# Setup margin at SS for the hold session there and for setup repair. Only the
+# nets of changed cells are routed again, so the rest keep their parasitics.
+ECO_REPAIR_SETUP_MARGIN = 5
+
+# The ECO round: hold at FF, hold at SS, then transition and setup at SS, each
+# a session of eco.tcl with one corner loaded and the ECO's SDCs, then the
+# closing round's route session (eco_route.tcl), which routes only the nets of
+# new and changed cells and leaves every other wire and cell in place, then
+# the final report, the GDS and a report per corner.
+ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) \
+           ECO_SOURCE_ODB=$(ECO_START_RUNS)/6_final.odb \
+           ECO_SLOW_SPEF=$(ECO_START_RUNS)/6_final_slow.spef \
+           ECO_FAST_SPEF=$(ECO_START_RUNS)/6_final_fast.spef \
+           ECO_SDC=$(abspath eco/constraints/glaslyn_prf_eco_flow.sdc) \
+           GLASLYN_FUNC_SDC=$(abspath eco/constraints/glaslyn_prf_eco_func.sdc) \
+           ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) \
+           ECO_HOLD_SETUP_MARGIN=$(ECO_REPAIR_HOLD_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN)
+ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl $(ECO_SDCS)
+ECO_SETTINGS = $(PNR_SETTINGS) $(ECO_ARGS)
+
+ECO_SESSIONS = \
+  $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
+  $(ECO_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
+  $(ECO_ORFS) CORNERS=slow ECO_STEP=setup RUN_LOG_NAME_STEM=6_0_3_setup run && \
+  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+    RUN_LOG_NAME_STEM=6_0_4_route run && \
+  $(ECO_ORFS) do-6_report do-gds && \
+  $(ECO_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
+  $(ECO_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run
+
+# The start variant is copied again whenever the base's closing key changes,
+# and the ECO round then runs as a stage of that variant, after it
 eco:
 	$(MAKE) --no-print-directory close FLOW_VARIANT=base
-	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS)
-	@key=$$( { cat $(ECO_BASE_KEYS)/close.key; sha256sum $(ECO_SDCS) | cut -c1-64; \
-	           echo "$(ECO_REPAIR_HOLD_MARGIN) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_REPAIR_HOLD_SETUP_MARGIN)"; } | sha256sum | cut -c1-64 ); \
-	if [ ! -f $(ECO_START_RUNS)/6_final.odb ] || [ ! -f $(ECO_START_KEYS)/eco.key ] || \
-	   [ "$$(cat $(ECO_START_KEYS)/eco.key)" != "$$key" ]; then \
+	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS) $(ECO_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(ECO_VARIANT)
+	@key=$$(sha256sum < $(ECO_BASE_KEYS)/close.key | cut -c1-64); \
+	if [ ! -f $(ECO_START_RUNS)/6_final.odb ] || [ ! -f $(ECO_START_KEYS)/start.key ] || \
+	   [ "$$(cat $(ECO_START_KEYS)/start.key)" != "$$key" ]; then \
 	  rm -f $(ECO_START_KEYS)/*.key; \
-	  for file in 1_2_yosys.v 6_final.odb 6_final.spef; do \
+	  for file in 1_2_yosys.v 6_final.odb 6_final_slow.spef 6_final_fast.spef; do \
 	    cp $(ECO_BASE_RUNS)/$$file $(ECO_START_RUNS)/$$file || exit 1; \
 	  done; \
-	  for stage in synth floorplan place cts route final; do \
-	    cp $(ECO_BASE_KEYS)/$$stage.key $(ECO_START_KEYS)/$$stage.key || exit 1; \
-	  done; \
-	  echo $$key > $(ECO_START_KEYS)/eco.key; \
+	  echo $$key > $(ECO_START_KEYS)/start.key; \
 	fi
-	$(MAKE) --no-print-directory repair FLOW_VARIANT=$(ECO_START) REPAIR_VARIANT=$(ECO_VARIANT) \
-	  REPAIR_SDC=eco/constraints/glaslyn_prf_eco_flow.sdc \
-	  REPAIR_FUNC_SDC=eco/constraints/glaslyn_prf_eco_func.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) \
-	  ECO_HOLD_SETUP_MARGIN=$(ECO_REPAIR_HOLD_SETUP_MARGIN)
+	cp $(ECO_START_RUNS)/1_2_yosys.v $(ECO_RUNS)/1_2_yosys.v
+	$(MAKE) --no-print-directory eco-round FLOW_VARIANT=$(ECO_START)
+
+eco-round:
+	$(call flow_stage,eco,start,$(ECO_INPUTS),Repair,$(ECO_SETTINGS),$(ECO_SESSIONS),$(DONT_USE_PNR))
 
 # Sign-off of the ECO revision, then its own checks
 signoff-eco: eco

@@ -14,11 +14,20 @@
 #     only the nets that the SPEF shows over the limit.
 # It writes the inputs of the route session (eco_route.tcl), which then routes
 # only the nets of cells whose footprint changed, and nets without wires.
+#
+# In the closing round of the route stage's database (flow.mk, close) it runs
+# after the two hold sessions of eco.tcl: it then reads their database
+# (ECO_CLOSE_ODB) and takes the placement reference that the first of them
+# wrote (ECO_CLOSE_REFERENCE), so that the hold buffers count as new cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE_ODB)
+if {[info exists ::env(ECO_CLOSE_ODB)]} {
+  read_db $::env(ECO_CLOSE_ODB)
+} else {
+  read_db $::env(ECO_SOURCE_ODB)
+}
 remove_fillers
 
 set_thread_count $::env(NUM_CORES)
@@ -43,13 +52,44 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(ECO_SLOW_SPEF)
 
-# Placement and masters before any change
+# Placement and masters before any change: those of the database read, or the
+# reference that the hold session wrote
 set before {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+if {[info exists ::env(ECO_CLOSE_REFERENCE)]} {
+  set stream [open $::env(OBJECTS_DIR)/eco_placement.txt]
+  while {[gets $stream line] >= 0} {
+    dict set before [lindex $line 0] [lrange $line 1 end]
+  }
+  close $stream
+} else {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
   }
 }
+
+# Nets of cells not in the reference have no SPEF entry of their own, or the
+# entry of the whole net that they split, and are estimated from placement
+proc estimate_new_nets {block before} {
+  set new_nets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set new_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach net [get_nets *] {
+    if {[dict exists $new_nets [[sta::sta_to_db_net $net] getName]]} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  utl::info FLW 65 "Close: [dict size $new_nets] nets estimated from placement"
+}
+estimate_new_nets $block $before
 
 # Frozen: the cells on clock nets, the macros and the registers, as in eco.tcl
 set frozen {}
@@ -162,27 +202,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # read over it, as when loading. The stronger drivers keep their nets' wires.
 estimate_parasitics -placement
 read_spef -corner $corner $::env(ECO_SLOW_SPEF)
+estimate_new_nets $block $before
 
 # Nets still over the limit get buffers, judged with a pessimistic estimate so
 # that the routed nets that the SPEF shows over the limit are buffered
 set_wire_rc -signal -resistance 9.69e-02 -capacitance 2.60e-01
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 source $::env(PLATFORM_DIR)/setRC.tcl
-set new_nets {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set new_nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-foreach net [get_nets *] {
-  if {[dict exists $new_nets [[sta::sta_to_db_net $net] getName]]} {
-    est::estimate_parasitic_net $net
-  }
-}
+estimate_new_nets $block $before
 report_corner "After transition repair"
 
 # -----------------------------------------------------------------------------

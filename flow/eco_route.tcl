@@ -2,13 +2,13 @@
 # eco_route.tcl: legalisation and routing of a changed routed database
 # -----------------------------------------------------------------------------
 
-# The route session of the closing round (flow.mk, close). It differs from the
-# route step of eco.tcl in two ways, both found on R13's repair stage:
-#   - Nets are handed to the global router by name (grt::add_net_to_route). The
-#     repair stage relied on the move of each changed cell to mark its nets,
-#     and a cell that legalisation left where it stood marked none: 85 new nets
-#     got no guide, the detailed router left them without wires and reported no
-#     violation, and sign-off found them open.
+# The route session of the closing round (flow.mk, close) and of the ECO
+# round (eco/eco.mk). It differs from the route step of eco.tcl in two ways,
+# both found on R13's repair stage, where 85 new nets got no guide, the
+# detailed router left them without wires and reported no violation, and
+# sign-off found them open:
+#   - A net to be routed whose guides are missing or miss a pin gets guides of
+#     its own over its pins.
 #   - Nets without wires are routed here too, and the session fails if any net
 #     of two or more pins has no wire at the end.
 # The reference placement and masters are eco_placement.txt, written by the
@@ -100,12 +100,14 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && ![dict exists $names $name] &&
       [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
     incr moved
+    lappend changed $inst
   }
 }
 utl::info FLW 60 [format "Close: %d added, %d changed, %d moved of %d instances" \
   $added $resized $moved [dict size $before]]
 
-# The nets of changed cells and every net without wires are routed again
+# The nets of changed cells, of cells that legalisation moved (none, since the
+# others are locked) and every net without wires are routed again
 set reroute [open_nets $block]
 set opened [dict size $reroute]
 foreach inst $changed {
@@ -116,6 +118,16 @@ foreach inst $changed {
     }
   }
 }
+
+# The nets to be routed lose their wires and are handed to the incremental
+# global router. On R13's repaired database 82 of them came out with no guide
+# at all, whether they were named to the router (grt::add_net_to_route) or one
+# of their cells was moved by a site and back, and the detailed router routes
+# only within guides: it left them without wires and reported no violation.
+# Every net to be routed whose guides are missing or miss one of its pins
+# therefore gets guides of its own: the box of its pins, widened by two global
+# routing cells, on M1 to M6. Such nets are short, since a repair buffer
+# stands beside its loads.
 dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -126,6 +138,60 @@ dict for {name net} $reroute {
 utl::info FLW 61 "Close: [dict size $reroute] nets routed again, $opened of them without wires before"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_close.rpt
+
+proc pins_guided {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  if {![llength $boxes]} {
+    return 0
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  foreach pin $pins {
+    set reached 0
+    foreach box $boxes {
+      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] &&
+          [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set tech [[ord::get_db] getTech]
+set gcell [expr {2 * 570}]
+set guided 0
+odb::Rect guide_box 0 0 1 1
+dict for {name net} $reroute {
+  if {[pins_guided $net]} {
+    continue
+  }
+  $net clearGuides
+  set box [$net getTermBBox]
+  set x0 [expr {max([$box xMin] - $gcell, 0)}]
+  set y0 [expr {max([$box yMin] - $gcell, 0)}]
+  set x1 [expr {[$box xMax] + $gcell}]
+  set y1 [expr {[$box yMax] + $gcell}]
+  guide_box init $x0 $y0 $x1 $y1
+  foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer guide_box 0
+  }
+  incr guided
+}
+utl::info FLW 73 "Close: $guided nets whose guides were missing or missed a pin given guides over their pins"
 
 # A pin beside a changed cell can lose its last access point (DRT-1231). The
 # nets of that cell and of its neighbours in the row are cleared and handed to

@@ -187,37 +187,53 @@ repair: final
 	cp $(FLOW_RUNS)/1_2_yosys.v $(REPAIR_RUNS)/1_2_yosys.v
 	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(REPAIR_SETTINGS),$(REPAIR_SESSIONS),$(DONT_USE_PNR))
 
-# Last setup and transition misses of the repaired database, mended from its
-# routed SPEF with as little new wiring as possible (flow/eco_close.tcl), and
-# only the nets of cells whose footprint changed routed again, into the variant
-# $(FLOW_VARIANT)_closed (flow/eco_route.tcl). Setup is repaired by Vt swaps
-# alone, to a 5 ps margin, and transition to the limit with a 3% margin, since
-# the slews are the routed ones.
-CLOSE_VARIANT  ?= $(REPAIR_VARIANT:_repaired=)_closed
+# The closing round on the routed database, into the variant $(FLOW_VARIANT)_closed,
+# which sign-off judges. Hold is repaired at FF and then at SS (eco.tcl, one
+# corner a session, from the routed SPEF), then transition by stronger drivers
+# and a few buffers and setup by Vt swaps alone (eco_close.tcl), and only the
+# nets of new and changed cells are routed again, with every other cell and
+# wire kept (eco_route.tcl). The repair stage above routes every signal net
+# again instead, which on R13 took 87 minutes and moved setup by 30 ps.
+CLOSE_VARIANT  ?= $(FLOW_VARIANT)_closed
 CLOSE_RUNS      = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(CLOSE_VARIANT)
-CLOSE_INPUTS    = flow/eco_close.tcl flow/eco_route.tcl $(REPAIR_INPUTS)
-CLOSE_SETTINGS  = $(REPAIR_SETTINGS) $(CLOSE_VARIANT)
+
+# Margins of the closing round. Only the changed nets are routed again, so the
+# rest keep their parasitics and the margins are small: 5 ps of hold, which
+# also covers a top's flat timing reading hold inside a block 4 to 6 ps worse
+# (signoff help closing, asap7), 5 ps of setup, and 3% of transition.
+CLOSE_HOLD_MARGIN  ?= 5
+CLOSE_SETUP_MARGIN ?= 5
+CLOSE_SLEW_MARGIN  ?= 3
+
+CLOSE_INPUTS    = flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
 CLOSE_ARGS = FLOW_VARIANT=$(CLOSE_VARIANT) \
-             ECO_SOURCE_ODB=$(REPAIR_RUNS)/6_final.odb \
-             ECO_SLOW_SPEF=$(REPAIR_RUNS)/6_final_slow.spef \
-             ECO_FAST_SPEF=$(REPAIR_RUNS)/6_final_fast.spef \
+             ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb \
+             ECO_SLOW_SPEF=$(REPAIR_SPEF) \
+             ECO_FAST_SPEF=$(REPAIR_SPEF) \
+             ECO_CLOSE_ODB=$(CLOSE_RUNS)/6_0_2_hold_slow.odb \
+             ECO_CLOSE_REFERENCE=1 \
              ECO_SDC=$(abspath $(REPAIR_SDC)) \
              GLASLYN_FUNC_SDC=$(abspath $(REPAIR_FUNC_SDC)) \
-             ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=3
+             ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
+             ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)
+CLOSE_SETTINGS  = $(PNR_SETTINGS) $(CLOSE_ARGS)
 CLOSE_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 CLOSE_SESSIONS = \
-  $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_3_close run && \
+  $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
+  $(CLOSE_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
+  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl \
+    RUN_LOG_NAME_STEM=6_0_3_close run && \
   $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
     RUN_LOG_NAME_STEM=6_0_4_route run && \
   $(CLOSE_ORFS) do-6_report do-gds && \
   $(CLOSE_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
   $(CLOSE_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run
 
-close: repair
+close: final
 	@mkdir -p $(CLOSE_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(CLOSE_VARIANT)
-	cp $(REPAIR_RUNS)/1_2_yosys.v $(CLOSE_RUNS)/1_2_yosys.v
-	$(call flow_stage,close,repair,$(CLOSE_INPUTS),Repair,$(CLOSE_SETTINGS),$(CLOSE_SESSIONS),$(DONT_USE_PNR))
+	cp $(FLOW_RUNS)/1_2_yosys.v $(CLOSE_RUNS)/1_2_yosys.v
+	$(call flow_stage,close,final,$(CLOSE_INPUTS),Repair,$(CLOSE_SETTINGS),$(CLOSE_SESSIONS),$(DONT_USE_PNR))
 
 $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 	@mkdir -p $(dir $@)

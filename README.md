@@ -84,12 +84,13 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi models of the replay protocol, the handshakes and the pipeline (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
-| `make repair` | hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, into the variant `base_repaired`; it stops when detailed routing leaves violations, as it did on R13 |
+| `make repair` | R13's repair stage, kept for comparison and outside `make all`: hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, with every signal net routed again on its kept guide, into the variant `base_repaired` |
+| `make close` | the closing round on the routed database, into the variant `base_closed`, which sign-off judges: hold at FF and at SS (`flow/eco.tcl`), transition by stronger drivers and a few buffers and setup by Vt swaps (`flow/eco_close.tcl`), all from the routed SPEF, then only the nets of new and changed cells routed again, every other cell and wire kept (`flow/eco_route.tcl`) |
 | `make timing-report` | each mode at SS and FF, one corner a session with the SPEF read before the SDC, as sign-off times it |
 | `make signoff` | both revisions: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
-| `make eco` | the ECO revision: the repair stage under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, into the variant `eco`; no run has finished yet |
+| `make eco` | the ECO revision: hold, transition and setup sessions under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, and the closing round's route session, into the variant `eco` |
 | `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own disturbance check |
 | `make views` | the hand-off views of each revision that has a final database, under `build/views/` (integration notes, section 9) |
 

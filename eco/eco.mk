@@ -78,8 +78,7 @@ ECO_SESSIONS = \
   $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=setup RUN_LOG_NAME_STEM=6_0_3_setup run && \
-  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-    RUN_LOG_NAME_STEM=6_0_4_route run && \
+  $(call route_attempts,$(ECO_ARGS),$(ECO_VARIANT)) && \
   $(ECO_ORFS) do-6_report do-gds && \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
   $(ECO_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run

@@ -119,6 +119,53 @@ foreach inst $changed {
   }
 }
 
+# Pins that lost their access point in an earlier attempt of this stage
+# (DRT-1231, below): the net of each, and for a standard cell the nets of the
+# cell and of its neighbours in the row
+set blocked_file $::env(OBJECTS_DIR)/eco_route_blocked.txt
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+if {[file exists $blocked_file]} {
+  set stream [open $blocked_file]
+  set pins [lsort -unique [split [string trim [read $stream]] \n]]
+  close $stream
+  set count [dict size $reroute]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 76 "Close: no instance for the blocked pin $pin"
+    }
+    set cells [list $inst]
+    if {![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] == [$box yMin] &&
+            [$other_box xMax] >= [$box xMin] - $reach &&
+            [$other_box xMin] <= [$box xMax] + $reach} {
+          lappend cells $other
+        }
+      }
+      set iterms {}
+      foreach cell $cells {
+        lappend iterms {*}[$cell getITerms]
+      }
+    } else {
+      set iterms [list [$inst findITerm [string range $pin [expr {$slash + 1}] end]]]
+    }
+    foreach iterm $iterms {
+      if {$iterm eq "NULL"} {
+        utl::error FLW 77 "Close: no pin for the blocked pin $pin"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 74 "Close: [expr {[dict size $reroute] - $count}] more nets of [llength $pins] pins that lost their access point in an earlier attempt"
+}
+
 # The nets to be routed lose their wires and are handed to the incremental
 # global router. On R13's repaired database 82 of them came out with no guide
 # at all, whether they were named to the router (grt::add_net_to_route) or one
@@ -193,62 +240,30 @@ dict for {name net} $reroute {
 }
 utl::info FLW 73 "Close: $guided nets whose guides were missing or missed a pin given guides over their pins"
 
-# A pin beside a changed cell can lose its last access point (DRT-1231). The
-# nets of that cell and of its neighbours in the row are cleared and handed to
-# the router again, up to three attempts.
-proc clear_cells {cells} {
-  set nets {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict size $nets]
-}
-
-set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/close_route_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked {}
+# A pin can lose its last access point (DRT-1231), even on a net that was not
+# changed (signoff help closing, asap7). Routing again in the same session
+# does not serve: on R14's closing round the second call started from the
+# first one's state and ended with 919 violations that 62 iterations left as
+# they were. The session therefore writes the pins to eco_route_blocked.txt
+# and stops, and flow.mk starts it again (at most three attempts); each
+# attempt routes again the nets of the pins listed so far (above).
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/close_route_drc.rpt -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins {}
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-    set name [string range $pin 0 [string last / $pin]-1]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend blocked $inst
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box yMin] == [$box yMin] &&
-          [$other_box xMax] >= [$box xMin] - $reach &&
-          [$other_box xMin] <= [$box xMax] + $reach} {
-        lappend blocked $other
-      }
-    }
+    lappend pins $pin
   }
-  if {$attempt >= 3 || ![llength $blocked]} {
-    error $message
+  if {[llength $pins]} {
+    set stream [open $blocked_file a]
+    foreach pin $pins {
+      puts $stream $pin
+    }
+    close $stream
+    utl::error FLW 75 "Close: routing stopped with $message on [llength $pins] pins, among them [lindex $pins 0]; their nets are routed again in a new session"
   }
-  set cleared [clear_cells $blocked]
-  utl::info FLW 64 "Close: routing stopped with $message, $cleared nets of [llength $blocked] cells cleared for attempt [expr {$attempt + 1}]"
+  error $message
 }
 
 # The router can end with violations, or with nets it never routed, and no error

@@ -215,17 +215,29 @@ CLOSE_ARGS = FLOW_VARIANT=$(CLOSE_VARIANT) \
              ECO_SDC=$(abspath $(REPAIR_SDC)) \
              GLASLYN_FUNC_SDC=$(abspath $(REPAIR_FUNC_SDC)) \
              ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
-             ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)
+             ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN)
 CLOSE_SETTINGS  = $(PNR_SETTINGS) $(CLOSE_ARGS)
 CLOSE_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+# The route session (eco_route.tcl), started again while it stops on pins
+# without access points and lists more of them, at most three times.
+# $(1) the session's settings, $(2) its variant
+route_blocked = $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(2)/eco_route_blocked.txt
+route_attempts = \
+  rm -f $(route_blocked) && \
+  { for attempt in 1 2 3; do \
+      listed=$$(cat $(route_blocked) 2>/dev/null | wc -l); \
+      $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(1) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+        RUN_LOG_NAME_STEM=6_0_4_route_$$attempt run && break; \
+      [ $$attempt -lt 3 ] && [ $$(cat $(route_blocked) 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
+    done; }
 
 CLOSE_SESSIONS = \
   $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
   $(CLOSE_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
   $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl \
     RUN_LOG_NAME_STEM=6_0_3_close run && \
-  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-    RUN_LOG_NAME_STEM=6_0_4_route run && \
+  $(call route_attempts,$(CLOSE_ARGS),$(CLOSE_VARIANT)) && \
   $(CLOSE_ORFS) do-6_report do-gds && \
   $(CLOSE_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
   $(CLOSE_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run

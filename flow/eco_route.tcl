@@ -151,7 +151,26 @@ if {[file exists $blocked_file]} {
         lappend iterms {*}[$cell getITerms]
       }
     } else {
-      set iterms [list [$inst findITerm [string range $pin [expr {$slash + 1}] end]]]
+      # A macro's pins stand 0.288 um apart; on R14's closing round two pins
+      # of bank 1 copy 1's write data, 0.288 um apart, lost their access
+      # points one attempt after the other, on nets the round had not
+      # changed. The nets of the macro's pins within 5 um of the one named are
+      # routed again with it.
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 77 "Close: no pin for the blocked pin $pin"
+      }
+      set box [$iterm getBBox]
+      set near 5000
+      set iterms {}
+      foreach other [$inst getITerms] {
+        set other_box [$other getBBox]
+        if {[$other getNet] ne "NULL" &&
+            [$other_box xMax] >= [$box xMin] - $near && [$other_box xMin] <= [$box xMax] + $near &&
+            [$other_box yMax] >= [$box yMin] - $near && [$other_box yMin] <= [$box yMax] + $near} {
+          lappend iterms $other
+        }
+      }
     }
     foreach iterm $iterms {
       if {$iterm eq "NULL"} {

@@ -18,19 +18,27 @@ twelve upright macros (dark grey) with the two copies of each bank facing
 across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: not signed off.** The RTL is frozen, and run R13 took it through
-clean detailed routing with a copy of each wide clock gate at every flop
-group, the result data split at its pins and own supply straps over every
-macro. Its whole sign-off run passes 24 checks, clock slew, port skew and IR
-drop among them, and every own check passes. Setup (-13.3 ps at SS on the
-arbiter's grant registers), hold (-2.9 ps at FF) and transition (143 pins at
-SS) still fail. The repair stage on the routed database fixed all three in
-its own sessions, but its detailed routing ended with 3,138 violations, so
-`make signoff` still judges the flow's final database. No figures are
-recorded yet. The ECO revision of the change order has its scripts and
-configuration, and was sized on R13's database without routing. Every miss
-stands in `signoff/pending`, figures name their run, and records are in
-`runs/`.
+**Status: not signed off.** The RTL is frozen, and runs R13 and R14 (the
+same flow, repeated exactly from an empty build folder on a new machine)
+took it through clean detailed routing with a copy of each wide clock gate
+at every flop group, the result data split at its pins and own supply
+straps over every macro. R13's whole sign-off run on its routed database passes
+24 checks, clock slew, port skew and IR drop among them, and every own
+check passes. Setup (-13.3 ps at SS on the arbiter's grant registers), hold
+(-2.9 ps at FF) and transition (143 pins at SS) still fail there. The
+closing round (`make close`) mends them on the routed database from its
+SPEF, one corner a session: in R14 it reached +5.6 ps of setup at SS, +5.0
+ps of hold at FF and no pin over the transition limit on its own estimate,
+with 81 cells added, 37 resized and 139 swapped to another Vt. Its
+incremental routing has not yet
+finished clean: three route sessions stopped on write-data pins of one
+macro that lost their access points (runs/R14_close_on_route.rst), and a
+fourth, which routes the nets of the macro's pins around them again, was
+running when this was written. No closed database has been through a whole
+sign-off run, so no figures are recorded. The ECO revision of the change
+order has its scripts and configuration, and has not been run through
+routing. Every miss stands in `signoff/pending`, figures name their run,
+and records are in `runs/`.
 
 ## Targets
 

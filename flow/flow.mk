@@ -192,8 +192,10 @@ repair: final
 # corner a session, from the routed SPEF), then transition by stronger drivers
 # and a few buffers and setup by Vt swaps alone (eco_close.tcl), and only the
 # nets of new and changed cells are routed again, with every other cell and
-# wire kept (eco_route.tcl). The repair stage above routes every signal net
-# again instead, which on R13 took 87 minutes and moved setup by 30 ps.
+# wire kept (eco_route.tcl), and last misses of the routed result mended by Vt
+# swaps alone, which keep every wire (eco_trim.tcl). The repair stage above
+# routes every signal net again instead, which on R13 took 87 minutes and
+# moved setup by 30 ps.
 CLOSE_VARIANT  ?= $(FLOW_VARIANT)_closed
 CLOSE_RUNS      = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(CLOSE_VARIANT)
 
@@ -205,7 +207,8 @@ CLOSE_HOLD_MARGIN  ?= 5
 CLOSE_SETUP_MARGIN ?= 5
 CLOSE_SLEW_MARGIN  ?= 3
 
-CLOSE_INPUTS    = flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
+CLOSE_INPUTS    = flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_trim.tcl \
+                  $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
 CLOSE_ARGS = FLOW_VARIANT=$(CLOSE_VARIANT) \
              ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb \
              ECO_SLOW_SPEF=$(REPAIR_SPEF) \
@@ -238,6 +241,8 @@ CLOSE_SESSIONS = \
   $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl \
     RUN_LOG_NAME_STEM=6_0_3_close run && \
   $(call route_attempts,$(CLOSE_ARGS),$(CLOSE_VARIANT)) && \
+  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
+    RUN_LOG_NAME_STEM=6_0_5_trim run && \
   $(CLOSE_ORFS) do-6_report do-gds && \
   $(CLOSE_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
   $(CLOSE_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run

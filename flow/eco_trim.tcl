@@ -15,13 +15,39 @@
 #     (ECO_SLEW_MARGIN, in %), goes to the next faster Vt (R, then L, then SL);
 #   - setup: the cells on each path under ECO_SETUP_MARGIN go to the next
 #     faster Vt, path by path, until none is left.
-# The session fails if a master changes in any other way. It reads and writes
-# 6_1_fill.odb, whose final report and GDS are then made as usual.
+# The session fails if a master changes in any other way. It reads
+# 6_1_fill.odb and writes the swaps, which a second session applies to it;
+# the final report and GDS are then made as usual.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set swaps_file $::env(OBJECTS_DIR)/eco_trim_swaps.txt
+
+# A database written after extract_parasitics lost 116 wire shapes in the GDS
+# on R14 (sign-off's gds/wires), so this session writes only its list of
+# swaps, and a second session (ECO_TRIM_APPLY) gives the cells of the list
+# their masters on the database as routed, and writes it.
+if {[info exists ::env(ECO_TRIM_APPLY)]} {
+  set block [ord::get_db_block]
+  set stream [open $swaps_file]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name master
+    set inst [$block findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      utl::error FLW 84 "Trim: no cell or master for $line"
+    }
+    $inst swapMaster $new
+    incr count
+  }
+  close $stream
+  utl::info FLW 85 "Trim: $count cells given the Vt of the list"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
 
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -192,6 +218,7 @@ report_corner "After setup repair"
 
 # Every change must be a Vt of the same kind and footprint
 set changed 0
+set swaps {}
 foreach inst [$block getInsts] {
   set old [dict get $masters [$inst getName]]
   set new [[$inst getMaster] getName]
@@ -207,7 +234,12 @@ foreach inst [$block getInsts] {
     utl::error FLW 81 "Trim: [$inst getName] changed from $old to $new, not by Vt alone"
   }
   incr changed
+  lappend swaps [list [$inst getName] $new]
 }
 utl::info FLW 82 "Trim: $changed cells given another Vt, every wire kept"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set stream [open $swaps_file w]
+foreach swap $swaps {
+  puts $stream $swap
+}
+close $stream

@@ -243,6 +243,8 @@ CLOSE_SESSIONS = \
   $(call route_attempts,$(CLOSE_ARGS),$(CLOSE_VARIANT)) && \
   $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
     RUN_LOG_NAME_STEM=6_0_5_trim run && \
+  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
+    ECO_TRIM_APPLY=1 RUN_LOG_NAME_STEM=6_0_6_trim_apply run && \
   $(CLOSE_ORFS) do-6_report do-gds && \
   $(CLOSE_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
   $(CLOSE_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run

@@ -46,7 +46,7 @@ if {[info exists ::env(ECO_TRIM_APPLY)]} {
   close $stream
   utl::info FLW 85 "Trim: $count cells given the Vt of the list"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  return
+  exit
 }
 
 set_thread_count $::env(NUM_CORES)

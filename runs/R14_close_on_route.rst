@@ -100,6 +100,60 @@ within 5 um of it; the fourth session routes 262 nets, 76 of them for the
 three listed pins.
 
 The fourth session (``6_0_4_route_4``, started by hand with the three pins
-listed) passed the second iteration with no DRT-1231: 1,745 violations after
-the first and 684 after the second. Its end, the closed database and a whole
-sign-off run on it had not come when this record was written.
+listed) routed 262 nets with no DRT-1231 and converged in five iterations
+(1,745, 183, 112, 7 and 0 violations), with no net left open.
+
+Whole sign-off run on the closed database
+-----------------------------------------
+
+``signoff run signoff/glaslyn_prf.toml --record -j 8`` (1,721 s) on that
+database passed 26 checks, DRC, LVS, routing, equivalence, gate-level
+simulation, clocks, IR drop and hold among them, and the own checks
+(``make own-checks``) all passed. Two items missed, both by a few ps:
+
+::
+
+  OPEN  electrical   11 of 13 items passed, 454 s
+        fail slew/func/SS: 2 pins over; worst place40696/A 0.1011 ns (at most 0.1), place40698/A 0.1009 ns (at most 0.1)
+  FAIL  slack        35 of 38 items passed, 459 s
+        fail output_setup/func/SS: -0.008149 ns (at least 0), u_replay.gen_issue_slot[5].entry_q[3]$_DFF_P_/QN to scan_out[2]; 1 of 901 endpoints miss
+  SIGNOFF FAIL glaslyn_prf (not signed off): 26 passed; failed: slack, record; open: electrical
+
+The setup miss is the scan chain's end into ``scan_out[2]`` in the
+functional mode, through three of the round's own transition buffers
+(``load_slew50944``, ``wire50943``, ``wire50942``, 82 ps together) ahead of
+the port's long buffered wire; the round's estimate of those new nets had
+read it above +5.6 ps. Internal setup and hold at every corner pass.
+
+Trim session
+~~~~~~~~~~~~
+
+``flow/eco_trim.tcl`` now follows the route session in the closing round.
+It extracts the routed database and mends such misses by Vt alone, so that
+no wire changes: the driver of each pin over 97 ps goes to the next faster
+Vt, and so do the cells on each path with less than 5 ps of setup slack,
+round by round. Its first try called ``repair_timing -sequence vt_swap``,
+which crashed (signal 11 in the global router's callback on swapMaster);
+the swaps are now made directly. On the closed database its extraction read
+-8.15 ps and 2 pins over the limit, sign-off's figures.
+
+On the closed database the trim session gave 4 drivers and 53 cells on the
+paths of 7 endpoints a faster Vt (57 cells), and read +5.20 ps of setup at
+SS and no pin over the limit. That session still wrote the database after
+its extraction, and the GDS streamed from it lacked 116 wire shapes of the
+database (a second whole run failed ``gds/wires`` in LVS, then was stopped).
+The session now writes only its list of swaps, and a second session applies
+them to the database as routed (58c332b, a7c3df8). In R14 the list of the
+57 swaps was taken by comparing the masters of the two databases, and the
+apply session, the final report and the GDS then ran as committed.
+
+Third whole sign-off run
+------------------------
+
+``signoff run signoff/glaslyn_prf.toml --record -j 14`` on the trimmed
+database passed, among the checks that had reported when this record was
+written: equivalence, the bench, parasitics, electrical (transition at every
+corner and mode), slack (36 of 36 items: setup, hold and port paths at every
+corner and mode), corners, coverage and LVS (7 of 7, with gds/wires). The
+rest of the run (gate-level simulation, clocks, IR drop, routing, DRC,
+mutants, power, record) had not reported.

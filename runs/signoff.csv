@@ -1,0 +1,22 @@
+name,figure,value
+glaslyn_prf,bench_cycles,3353
+glaslyn_prf,bench_full_end_ns,1804.2
+glaslyn_prf,bench_full_start_ns,196.2
+glaslyn_prf,bench_idle_end_ns,3425
+glaslyn_prf,bench_idle_start_ns,1817
+glaslyn_prf,bench_operands_per_cycle,12
+glaslyn_prf,bench_ops_per_cycle,6
+glaslyn_prf,cell_area_um2,7700.5
+glaslyn_prf,core_area_um2,21420.8
+glaslyn_prf,die_area_um2,22290
+glaslyn_prf,die_aspect,2
+glaslyn_prf,excepted_endpoints,316
+glaslyn_prf,exceptions,21
+glaslyn_prf,hold_slack_ns,0.005003
+glaslyn_prf,max_delays_ns,1
+glaslyn_prf,period_ns,1.0713
+glaslyn_prf,power_mw,124.161
+glaslyn_prf,setup_slack_ns,-0.008149
+glaslyn_prf,synth_cells,48380
+glaslyn_prf,timed_endpoints,23226
+glaslyn_prf,wire_length_um,541892

@@ -12,33 +12,28 @@ predictor and an AHB-Lite control port on its own 400 MHz clock.
 
 ![Layout](runs/layout.png)
 
-*Run R13 after detailed routing: standard cells (light blue, flops and clock
+*Run R14 after the closing round: standard cells (light blue, flops and clock
 gates dark blue) in rows of filler, decap and tap cells (grey), the row of
 twelve upright macros (dark grey) with the two copies of each bank facing
 across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: not signed off.** The RTL is frozen, and runs R13 and R14 (the
-same flow, repeated exactly from an empty build folder on a new machine)
-took it through clean detailed routing with a copy of each wide clock gate
-at every flop group, the result data split at its pins and own supply
-straps over every macro. R13's whole sign-off run on its routed database passes
-24 checks, clock slew, port skew and IR drop among them, and every own
-check passes. Setup (-13.3 ps at SS on the arbiter's grant registers), hold
-(-2.9 ps at FF) and transition (143 pins at SS) still fail there. The
-closing round (`make close`) mends them on the routed database from its
-SPEF, one corner a session: in R14 it reached +5.6 ps of setup at SS, +5.0
-ps of hold at FF and no pin over the transition limit on its own estimate,
-with 81 cells added, 37 resized and 139 swapped to another Vt. Its
-incremental routing has not yet
-finished clean: three route sessions stopped on write-data pins of one
-macro that lost their access points (runs/R14_close_on_route.rst), and a
-fourth, which routes the nets of the macro's pins around them again, was
-running when this was written. No closed database has been through a whole
-sign-off run, so no figures are recorded. The ECO revision of the change
-order has its scripts and configuration, and has not been run through
-routing. Every miss stands in `signoff/pending`, figures name their run,
-and records are in `runs/`.
+**Status: not signed off yet.** The RTL is frozen, and runs R13 and R14
+(the same flow, repeated exactly from an empty build folder on a new
+machine) took it through clean detailed routing. In R14 the closing round
+(`make close`) repaired hold at FF and SS, transition and setup on the
+routed database from its SPEF, routed only the 262 nets it changed or that
+lost a pin's access point, and mended the routed result's last misses
+(-8.1 ps on one output port path, 1 ps over on two pins) by Vt swaps alone.
+R14's whole sign-off run on that database passed slack (36 of 36 items,
+setup, hold and port paths at every corner), electrical, LVS, equivalence,
+the bench and coverage before this status was written, with the rest of its
+checks still running (runs/R14_close_on_route.rst). Two of the route
+sessions and the trim's apply session were started by hand on the stage's
+own outputs, so `make close` from a clean checkout has not run end to end
+with the committed scripts. The ECO revision has its scripts and
+configuration, and has not been run through routing. Every miss stands in
+`signoff/pending`, figures name their run, and records are in `runs/`.
 
 ## Targets
 

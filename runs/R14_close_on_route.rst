@@ -156,4 +156,6 @@ written: equivalence, the bench, parasitics, electrical (transition at every
 corner and mode), slack (36 of 36 items: setup, hold and port paths at every
 corner and mode), corners, coverage and LVS (7 of 7, with gds/wires). The
 rest of the run (gate-level simulation, clocks, IR drop, routing, DRC,
-mutants, power, record) had not reported.
+mutants, power, record) had not reported. The runs/signoff.csv committed
+with this record was written by the first whole run (before the trim, setup
+-8.149 ps), and the third run rewrites it when it ends.

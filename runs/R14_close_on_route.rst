@@ -151,11 +151,11 @@ Third whole sign-off run
 ------------------------
 
 ``signoff run signoff/glaslyn_prf.toml --record -j 14`` on the trimmed
-database passed, among the checks that had reported when this record was
-written: equivalence, the bench, parasitics, electrical (transition at every
-corner and mode), slack (36 of 36 items: setup, hold and port paths at every
-corner and mode), corners, coverage and LVS (7 of 7, with gds/wires). The
-rest of the run (gate-level simulation, clocks, IR drop, routing, DRC,
-mutants, power, record) had not reported. The runs/signoff.csv committed
-with this record was written by the first whole run (before the trim, setup
--8.149 ps), and the third run rewrites it when it ends.
+database (2,391 s) ended SIGNOFF PASS: 28 checks passed, among them slack
+(36 of 36 items, setup, hold and port paths at every corner and mode),
+electrical, LVS, DRC, routing, equivalence, gate-level simulation, clocks,
+IR drop and power; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. It wrote runs/signoff.csv: worst setup +5.2 ps, worst hold
++5.0 ps, 7700.5 um2 of cells, 124.164 mW. ``make own-checks`` on the same database
+passed scan shift and four-state simulation before this record was written;
+the rest of its checks had passed on the same routing before the trim.

@@ -15,8 +15,8 @@ glaslyn_prf,exceptions,21
 glaslyn_prf,hold_slack_ns,0.005003
 glaslyn_prf,max_delays_ns,1
 glaslyn_prf,period_ns,1.0713
-glaslyn_prf,power_mw,124.161
-glaslyn_prf,setup_slack_ns,-0.008149
+glaslyn_prf,power_mw,124.164
+glaslyn_prf,setup_slack_ns,0.005196
 glaslyn_prf,synth_cells,48380
 glaslyn_prf,timed_endpoints,23226
 glaslyn_prf,wire_length_um,541892

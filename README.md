@@ -18,22 +18,23 @@ twelve upright macros (dark grey) with the two copies of each bank facing
 across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: not signed off yet.** The RTL is frozen, and runs R13 and R14
-(the same flow, repeated exactly from an empty build folder on a new
-machine) took it through clean detailed routing. In R14 the closing round
-(`make close`) repaired hold at FF and SS, transition and setup on the
-routed database from its SPEF, routed only the 262 nets it changed or that
-lost a pin's access point, and mended the routed result's last misses
-(-8.1 ps on one output port path, 1 ps over on two pins) by Vt swaps alone.
-R14's whole sign-off run on that database passed slack (36 of 36 items,
-setup, hold and port paths at every corner), electrical, LVS, equivalence,
-the bench and coverage before this status was written, with the rest of its
-checks still running (runs/R14_close_on_route.rst). Two of the route
-sessions and the trim's apply session were started by hand on the stage's
-own outputs, so `make close` from a clean checkout has not run end to end
-with the committed scripts. The ECO revision has its scripts and
-configuration, and has not been run through routing. Every miss stands in
-`signoff/pending`, figures name their run, and records are in `runs/`.
+**Status: the base revision is signed off (SIGNOFF PASS, run R14); the ECO
+revision is not.** The RTL is frozen, and runs R13 and R14 (the same flow,
+repeated exactly from an empty build folder on a new machine) took it
+through clean detailed routing. In R14 the closing round (`make close`)
+repaired hold at FF and SS, transition and setup on the routed database from
+its SPEF, routed only the 262 nets it changed or that lost a pin's access
+point, and mended the routed result's last misses (-8.1 ps on one output
+port path, 1 ps over on two pins) by Vt swaps alone. R14's whole sign-off
+run on that database ended SIGNOFF PASS with 28 checks passed and wrote
+runs/signoff.csv (worst setup +5.2 ps, worst hold +5.0 ps;
+runs/R14_close_on_route.rst). Two of the route sessions and the trim's apply
+session were started by hand on the stage's own outputs, so `make close`
+and `make signoff` from a clean checkout have not run end to end with the
+committed scripts, and the targets table below still gives R13's figures
+where R14's are not yet copied in. The ECO revision has its scripts and
+configuration, and has not been run through routing. Figures name their
+run, and records are in `runs/`.
 
 ## Targets
 

@@ -223,16 +223,19 @@ CLOSE_SETTINGS  = $(PNR_SETTINGS) $(CLOSE_ARGS)
 CLOSE_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 # The route session (eco_route.tcl), started again while it stops on pins
-# without access points and lists more of them, at most three times.
+# without access points and lists more of them, at most five times. In R14 the
+# first three sessions each stopped on one more write data pin of the same
+# macro (bank 1 copy 1, wdata_in[34], [37], [38]), one at a time, before the
+# nets of a blocked pin's neighbours within 5 um were routed again as well.
 # $(1) the session's settings, $(2) its variant
 route_blocked = $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(2)/eco_route_blocked.txt
 route_attempts = \
   rm -f $(route_blocked) && \
-  { for attempt in 1 2 3; do \
+  { for attempt in 1 2 3 4 5; do \
       listed=$$(cat $(route_blocked) 2>/dev/null | wc -l); \
       $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(1) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
         RUN_LOG_NAME_STEM=6_0_4_route_$$attempt run && break; \
-      [ $$attempt -lt 3 ] && [ $$(cat $(route_blocked) 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
+      [ $$attempt -lt 5 ] && [ $$(cat $(route_blocked) 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
     done; }
 
 CLOSE_SESSIONS = \

@@ -6,7 +6,7 @@
 # on its routed database (variant base_closed), and that final database is
 # copied into a variant of its own, from which the repair stage writes the
 # variant eco. The base's scripts, RTL and results stay as they are.
-ECO_VARIANT    := eco
+ECO_VARIANT    ?= eco
 ECO_START      := eco_start
 ECO_START_RUNS  = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_START)
 ECO_START_KEYS  = $(FLOW_WORK)/keys/$(ECO_START)
@@ -57,11 +57,15 @@ ECO_REPAIR_HOLD_SETUP_MARGIN = 100
 # nets of changed cells are routed again, so the rest keep their parasitics.
 ECO_REPAIR_SETUP_MARGIN = 5
 
-# The ECO round: hold at FF, hold at SS, then transition and setup at SS, each
-# a session of eco.tcl with one corner loaded and the ECO's SDCs, then the
-# closing round's route session (eco_route.tcl), which routes only the nets of
-# new and changed cells and leaves every other wire and cell in place, then
-# the final report, the GDS and a report per corner.
+# The ECO round: hold at FF, hold at SS, then transition, setup and hold again
+# at SS, then hold again at FF, each a session of eco.tcl with one corner
+# loaded and the ECO's SDCs, then the closing round's route session
+# (eco_route.tcl), which routes only the nets of new and changed cells and
+# leaves every other wire and cell in place, then its trim session
+# (eco_trim.tcl), which mends the routed result's last setup and transition
+# misses by Vt swaps alone, then the final report, the GDS and a report per
+# corner. The second hold passes follow the transition buffers, which on the
+# first try of the round (R15) took hold at SS from +9.1 to -2.3 ps.
 ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) \
            ECO_SOURCE_ODB=$(ECO_START_RUNS)/6_final.odb \
            ECO_SLOW_SPEF=$(ECO_START_RUNS)/6_final_slow.spef \
@@ -69,16 +73,22 @@ ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) \
            ECO_SDC=$(abspath eco/constraints/glaslyn_prf_eco_flow.sdc) \
            GLASLYN_FUNC_SDC=$(abspath eco/constraints/glaslyn_prf_eco_func.sdc) \
            ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) \
-           ECO_HOLD_SETUP_MARGIN=$(ECO_REPAIR_HOLD_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN)
+           ECO_HOLD_SETUP_MARGIN=$(ECO_REPAIR_HOLD_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) \
+           ECO_SETUP_HOLD=1 ECO_SLEW_LIMIT=85
 ECO_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl $(ECO_SDCS)
+ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/eco_trim.tcl $(ECO_SDCS)
 ECO_SETTINGS = $(PNR_SETTINGS) $(ECO_ARGS)
 
 ECO_SESSIONS = \
   $(ECO_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=setup RUN_LOG_NAME_STEM=6_0_3_setup run && \
+  $(ECO_ORFS) CORNERS=fast ECO_STEP=hold_last RUN_LOG_NAME_STEM=6_0_3_hold_last run && \
   $(call route_attempts,$(ECO_ARGS),$(ECO_VARIANT)) && \
+  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
+    RUN_LOG_NAME_STEM=6_0_5_trim run && \
+  $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
+    ECO_TRIM_APPLY=1 RUN_LOG_NAME_STEM=6_0_6_trim_apply run && \
   $(ECO_ORFS) do-6_report do-gds && \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
   $(ECO_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run

@@ -11,6 +11,7 @@ set inputs [dict create \
   hold      $::env(ECO_SOURCE_ODB) \
   hold_slow $::env(RESULTS_DIR)/6_0_1_hold.odb \
   setup     $::env(RESULTS_DIR)/6_0_2_hold_slow.odb \
+  hold_last $::env(RESULTS_DIR)/6_0_3_setup.odb \
   route     $::env(RESULTS_DIR)/6_0_3_setup.odb \
   report    $::env(RESULTS_DIR)/6_final.odb]
 
@@ -213,11 +214,44 @@ if {$step eq "setup"} {
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
     -skip_gate_cloning -skip_buffer_removal -verbose
+
+  # Transition buffers split long nets, so their far loads see the edge
+  # sooner. On R14's closed database under the ECO's rules, the 638 buffers
+  # for 1,104 pins over 85 ps took hold at SS from +9.1 to -2.3 ps, after the
+  # hold session here had met it. A revision that asks for it (ECO_SETUP_HOLD)
+  # repairs hold at this corner again, with the setup margin kept.
+  if {[info exists ::env(ECO_SETUP_HOLD)] && $::env(ECO_SETUP_HOLD) eq "1"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
   restore_frozen $frozen $before
 
   report_corner "After slew and setup repair"
   write_db $::env(RESULTS_DIR)/6_0_3_setup.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_3_setup.sdc
+}
+
+# -----------------------------------------------------------------------------
+# Hold again, at the fast corner
+# -----------------------------------------------------------------------------
+
+# The transition buffers of the setup session can take hold at FF below its
+# margin too, which that session, at SS, does not see. This step repairs it on
+# the setup session's database and writes that database again, for the route
+# session. The slow corner's setup is guarded as in the first hold session.
+if {$step eq "hold_last"} {
+  load_timing $::env(ECO_FAST_SPEF)
+  set frozen [frozen_cells $block]
+  set before [read_placement]
+  estimate_split_nets $block $before
+  report_corner "Before hold repair"
+
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
+  restore_frozen $frozen $before
+
+  report_corner "After hold repair"
+  write_db $::env(RESULTS_DIR)/6_0_3_setup.odb
 }
 
 # -----------------------------------------------------------------------------

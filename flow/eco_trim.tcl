@@ -111,8 +111,14 @@ report_corner "Routed"
 # Transition, by a faster Vt of the driver
 # -----------------------------------------------------------------------------
 
-# The limit less the margin, for the report of pins over it
-set limit [expr {100.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# The limit less the margin, for the report of pins over it. The limit is
+# 100 ps, or the revision's own (ECO_SLEW_LIMIT, in ps: 85 for the ECO).
+if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne ""} {
+  set full_limit $::env(ECO_SLEW_LIMIT)
+} else {
+  set full_limit 100.0
+}
+set limit [expr {$full_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set_max_transition $limit [current_design]
 
 proc faster {name} {
@@ -172,7 +178,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
   read_spef -corner $corner $spef
 }
-set_max_transition 100 [current_design]
+set_max_transition $full_limit [current_design]
 report_corner "After transition repair"
 
 # -----------------------------------------------------------------------------

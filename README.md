@@ -39,34 +39,35 @@ run, and records are in `runs/`.
 ## Targets
 
 The targets of the statement of work are compared below with the latest
-measured figure of each revision. Base figures come from the whole sign-off
-run of R13 on the final database of the flow, before the repair stage, and
-from the own checks on the same database.
+measured figure of each revision. Base figures come from R14's third whole
+sign-off run (`signoff run signoff/glaslyn_prf.toml --record`, SIGNOFF PASS;
+its runs/signoff.csv is committed in 440bcb7) on the closing round's final
+database, and from the own checks (`make own-checks`) on the same database.
 
 | Target | Limit | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R13 sign-off | not run |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | not run |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL |
-| Cells at synthesis | about 48,000 | 48,380 | R13 sign-off | same netlist |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | -13.3 ps, 12 endpoints, arbiter grant registers | R13 sign-off | not run |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | -2.9 ps at FF, 3 endpoints | R13 sign-off | not run |
-| Maximum data transition | 100 ps (ECO 85 ps) | 159.7 ps at SS, 143 pins | R13 sign-off | not run |
-| Clock slew at TT | 60 ps | 58.0 ps | R13 sign-off | not run |
-| Port register skew | 53.6 ps | 39.1 ps | R13 sign-off | not run |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.1 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R13 | not run |
-| Mean `core_clk` insertion delay | reported | 374.8 / 274.4 / 216.3 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R13 sign-off | not run |
-| SLVT cells | at most 32% | 2.3% of 60,306 cells | R13 | not run |
-| Total power, full-load window | reported | 124.1 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R13 sign-off | not run |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.86 mW at TT) | R13 | not run |
-| Hold buffers | under 8% of cell area | 2.48% (2,531 buffers) | R13 | not run |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R13 sign-off | not run |
+| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | not run |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | not run |
+| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | not run |
+| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | not run |
+| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | not run |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | not run |
+| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | not run |
+| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | not run |
+| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | not run |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | not run |
+| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | not run |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | not run |
 | Instances changed by the ECO | at most 4% | not applicable | | not run |
-| Routed utilization | about 48% | 49.4% | R13 sign-off | not run |
-| Detailed routing | no violation | none after 10 iterations | R13 | not run |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R13 sign-off | not run |
-| Equivalence with the synthesised netlist | proved | proved, with the 386 gate clones | R13 sign-off | not run |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R13 sign-off | same RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R13 sign-off | same RTL |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | not run |
+| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | not run |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | not run |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | not run |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL |
 
 The one surviving mutant inverts the reset value of the clear-counters pulse
 register, which clears counters and lane errors that the same reset has just

@@ -265,6 +265,10 @@ One fault was found.
        and DS 6.2 the hold rows of both branches. Fixed in the flow.
      - Run R13: setup at SS met on 383 of the 384 bits (worst -5.6 ps) and
        hold at FF on 382 (worst -2.9 ps, two bits beside bank 5) before the
-       repair stage, against -35.2 and -13.3 ps in R12; sign-off's slack
-       check on the repaired database covers every bit
+       repair stage, against -35.2 and -13.3 ps in R12. Run R14, whole
+       sign-off run on the closed database (SIGNOFF PASS): setup met at SS
+       and hold at SS, TT and FF on every path, so on every ``res_data``
+       bit (block worst +5.2 ps setup at SS, from ``res_tag[23]``, and
+       +5.0 ps hold at FF; the worst hold paths at SS and TT start at
+       ``res_data`` bits, +14.1 and +9.8 ps)
 

@@ -48,8 +48,8 @@ run at 100 MHz.
 The port budgets count from the mean arrival of each clock at the block's
 registers. The SoC clock tree must therefore balance its own sinks against that
 mean arrival, which the block's Liberty view gives as its clock insertion
-delay. In the sign-off run of R13 the mean ``core_clk`` arrival was 374.8 ps
-at SS, 274.4 ps at TT and 216.3 ps at FF.
+delay. In R14's signed-off run the mean ``core_clk`` arrival was 374.9 ps
+at SS, 274.6 ps at TT and 216.5 ps at FF.
 
 3. Pins and port budgets
 ========================
@@ -76,8 +76,9 @@ East   ``scan_*``                      19     M4     y 10.52 to 34.81
 The delay that the surrounding design may take outside the block is listed
 below for each interface. Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a
 4 fF load. The minimum delays are 0, and the block is closed for hold with
-them. The sign-off run of R12 still misses hold at the ``res_`` inputs, by up
-to 13.3 ps at FF.
+them. In R14's signed-off run hold is met on every path at SS, TT and FF
+(worst +5.0 ps at FF, on a scan path inside the block), and the worst paths
+at SS and TT start at ``res_data`` inputs (+14.1 and +9.8 ps).
 
 ==============================  =====  ========  ======  ======
 Ports                           Edge   Clock     Input   Output
@@ -158,8 +159,8 @@ macros' Liberty power at the workload instead, about 7.7 mW each, which is
 the harder case. The drop of the SoC grid up to those pins adds to the
 block's own, so the SoC must budget its share of the total drop so that its
 grid drop to the pins plus the block's 3% stays within the SoC's limit. The
-sign-off run of R13 measured 2.28% on VDD and 2.06% on VSS, with the peaks at
-a root clock buffer in a channel of the macro row.
+signed-off run of R14 measured 2.28% on VDD and 2.06% on VSS, with the peaks at
+a root clock buffer in a channel of the macro row (clkbuf_1_1_0_core_clk).
 
 Standard-cell power at idle, with clocks running and no traffic, is at most 15%
 of full load. The full-load and idle figures are produced by the sustained
@@ -221,20 +222,21 @@ read on the layout, so that every query and port budget is resolved and the
 files stand without the project's scripts. The ECO revision's SDC files carry
 10 ps of hold uncertainty and a transition limit of 85 ps.
 
-The views of R12's final database (base revision) were written with three
-sessions side by side on one thread each, in 377 s. Their sizes are listed
-below. No ECO database exists yet, so the ECO revision has no views.
+The views of R14's final database (base revision) were written by
+``make views-base`` with three sessions side by side on one thread each, in
+476 s. Their sizes are listed below. The ECO revision's column is filled from
+its own final database once ``make views-eco`` has run on it.
 
 ==========================  ============  ===========================
-File                        Base (R12)    ECO
+File                        Base (R14)    ECO
 ==========================  ============  ===========================
-``glaslyn_prf.gds``         105.1 MB      not built
+``glaslyn_prf.gds``         105.5 MB      not built
 ``glaslyn_prf.lef``         268 kB        not built
 each ``.lib``               1.46 MB       not built
-``glaslyn_prf.v``           7.2 MB        not built
-each ``.spef``              139.2 MB      not built
-``glaslyn_prf_func.sdc``    0.81 MB       not built
-``glaslyn_prf_shift.sdc``   0.77 MB       not built
+``glaslyn_prf.v``           7.3 MB        not built
+each ``.spef``              139.3 MB      not built
+``glaslyn_prf_func.sdc``    0.79 MB       not built
+``glaslyn_prf_shift.sdc``   0.76 MB       not built
 ==========================  ============  ===========================
 
 10. Estimates
@@ -260,7 +262,7 @@ items below, which the SoC must take from elsewhere or do without.
   there at 40% of the period, and shift timing rests on the shift SDC with the
   block's own netlist and SPEF.
 * RC corners. ASAP7 has one set of extraction rules, so the three SPEF files
-  come from the same extraction. For R12 they differ only in their date line,
+  come from the same extraction. For R14 they differ only in their date line,
   and equal the final stage's own SPEF.
 * Antenna data. The LEF pins carry no antenna gate or diffusion area, so an
   antenna check at the top does not count the gates inside the block.

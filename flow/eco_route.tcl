@@ -126,9 +126,51 @@ set blocked_file $::env(OBJECTS_DIR)/eco_route_blocked.txt
 set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 if {[file exists $blocked_file]} {
   set stream [open $blocked_file]
-  set pins [lsort -unique [split [string trim [read $stream]] \n]]
+  set entries [lsort -unique [split [string trim [read $stream]] \n]]
   close $stream
   set count [dict size $reroute]
+
+  # Nets and cells named by violations that an earlier attempt left (below):
+  # the nets, and the nets of the cells, are routed again
+  set pins {}
+  set named 0
+  foreach entry $entries {
+    if {[regexp {^net:(.+)$} $entry -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::warn FLW 78 "Close: no net for the violation source $entry; it is not routed again"
+        continue
+      }
+      if {![$net isSpecial]} {
+        dict set reroute [$net getName] $net
+      }
+      incr named
+    } elseif {[regexp {^inst:(.+)$} $entry -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::warn FLW 78 "Close: no cell for the violation source $entry; its nets are not routed again"
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set reroute [$net getName] $net
+        }
+      }
+      incr named
+    } else {
+      lappend pins $entry
+    }
+  }
+  if {$named} {
+    utl::info FLW 79 "Close: $named nets and cells named by violations of an earlier attempt"
+  }
   foreach pin $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -182,7 +224,7 @@ if {[file exists $blocked_file]} {
       }
     }
   }
-  utl::info FLW 74 "Close: [expr {[dict size $reroute] - $count}] more nets of [llength $pins] pins that lost their access point in an earlier attempt"
+  utl::info FLW 74 "Close: [expr {[dict size $reroute] - $count}] more nets of [llength $pins] pins that lost their access point and $named violation sources of earlier attempts"
 }
 
 # The nets to be routed lose their wires and are handed to the incremental
@@ -264,10 +306,21 @@ utl::info FLW 73 "Close: $guided nets whose guides were missing or missed a pin 
 # does not serve: on R14's closing round the second call started from the
 # first one's state and ended with 919 violations that 62 iterations left as
 # they were. The session therefore writes the pins to eco_route_blocked.txt
-# and stops, and flow.mk starts it again (at most three attempts); each
+# and stops, and flow.mk starts it again (at most five attempts); each
 # attempt routes again the nets of the pins listed so far (above).
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/close_route_drc.rpt -verbose 1} message]
+# Detailed routing stops after ECO_ROUTE_END_ITER iterations (10 unless
+# given), and the sources of the violations left are routed again in a new
+# attempt (below). On R15's first ECO try (8 threads) 11,113 violations fell
+# to 19 in five iterations and then stood at 18, at four minutes an
+# iteration; R14's converging attempts had ended within five.
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  set end_iter $::env(ECO_ROUTE_END_ITER)
+} else {
+  set end_iter 10
+}
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/close_route_drc.rpt -verbose 1 \
+  -droute_end_iter $end_iter} message]
 set output [utl::teeStringEnd]
 if {$failed} {
   set pins {}
@@ -285,12 +338,27 @@ if {$failed} {
   error $message
 }
 
-# The router can end with violations, or with nets it never routed, and no error
+# The router can end with violations, or with nets it never routed, and no
+# error. The sources of the violations left (nets and cells) are written to
+# eco_route_blocked.txt, and the session stops, so that flow.mk starts it
+# again and the next attempt routes their nets again from new guides.
 set report [open $::env(REPORTS_DIR)/close_route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
+set text [read $report]
 close $report
+set violations [regexp -all -line {^violation type:} $text]
 if {$violations > 0} {
-  utl::error FLW 66 "Close: detailed routing left $violations violations"
+  set sources {}
+  foreach {line kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
+    dict set sources "$kind:$name" 1
+  }
+  if {[dict size $sources]} {
+    set stream [open $blocked_file a]
+    foreach source [dict keys $sources] {
+      puts $stream $source
+    }
+    close $stream
+  }
+  utl::error FLW 66 "Close: detailed routing left $violations violations, of [dict size $sources] nets and cells; their nets are routed again in a new session"
 }
 set left [open_nets $block]
 if {[dict size $left] > 0} {

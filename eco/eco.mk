@@ -2,17 +2,20 @@
 # eco.mk: hold and transition ECO on the closed base revision
 # -----------------------------------------------------------------------------
 
-# The base revision is closed first, by the repair stage and the closing round
-# on its routed database (variant base_closed), and that final database is
-# copied into a variant of its own, from which the repair stage writes the
-# variant eco. The base's scripts, RTL and results stay as they are.
-ECO_VARIANT    ?= eco
+# The base revision is closed first, by the closing round on its routed
+# database (variant base_closed), and that final database is copied into a
+# variant of its own (eco_start). The ECO round then writes the variant
+# eco_round, and the closing round, run again on that routed database under the
+# ECO's rules, writes the variant eco, which sign-off judges. The base's
+# scripts, RTL and results stay as they are.
+ECO_ROUND_VARIANT ?= eco_round
+ECO_VARIANT       ?= eco
 ECO_START      := eco_start
 ECO_START_RUNS  = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_START)
 ECO_START_KEYS  = $(FLOW_WORK)/keys/$(ECO_START)
 ECO_BASE_RUNS   = $(FLOW_WORK)/results/asap7/glaslyn_prf/base_closed
 ECO_BASE_KEYS   = $(FLOW_WORK)/keys/base
-ECO_RUNS        = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_VARIANT)
+ECO_ROUND_RUNS  = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(ECO_ROUND_VARIANT)
 
 ECO_SDCS = eco/constraints/glaslyn_prf_eco_flow.sdc eco/constraints/glaslyn_prf_eco_func.sdc \
            eco/constraints/glaslyn_prf_eco_shift.sdc
@@ -51,7 +54,7 @@ ECO_REPAIR_HOLD_SETUP_MARGIN = 100
 # ECO run
 # -----------------------------------------------------------------------------
 
-.PHONY: eco eco-round signoff-eco
+.PHONY: eco eco-round eco-close signoff-eco
 
 # Setup margin at SS for the hold session there and for setup repair. Only the
 # nets of changed cells are routed again, so the rest keep their parasitics.
@@ -66,7 +69,7 @@ ECO_REPAIR_SETUP_MARGIN = 5
 # misses by Vt swaps alone, then the final report, the GDS and a report per
 # corner. The second hold passes follow the transition buffers, which on the
 # first try of the round (R15) took hold at SS from +9.1 to -2.3 ps.
-ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) \
+ECO_ARGS = FLOW_VARIANT=$(ECO_ROUND_VARIANT) \
            ECO_SOURCE_ODB=$(ECO_START_RUNS)/6_final.odb \
            ECO_SLOW_SPEF=$(ECO_START_RUNS)/6_final_slow.spef \
            ECO_FAST_SPEF=$(ECO_START_RUNS)/6_final_fast.spef \
@@ -84,7 +87,7 @@ ECO_SESSIONS = \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
   $(ECO_ORFS) CORNERS=slow ECO_STEP=setup RUN_LOG_NAME_STEM=6_0_3_setup run && \
   $(ECO_ORFS) CORNERS=fast ECO_STEP=hold_last RUN_LOG_NAME_STEM=6_0_3_hold_last run && \
-  $(call route_attempts,$(ECO_ARGS),$(ECO_VARIANT)) && \
+  $(call route_attempts,$(ECO_ARGS),$(ECO_ROUND_VARIANT)) && \
   $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
     RUN_LOG_NAME_STEM=6_0_5_trim run && \
   $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(ECO_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
@@ -97,7 +100,7 @@ ECO_SESSIONS = \
 # and the ECO round then runs as a stage of that variant, after it
 eco:
 	$(MAKE) --no-print-directory close FLOW_VARIANT=base
-	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS) $(ECO_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(ECO_VARIANT)
+	@mkdir -p $(ECO_START_RUNS) $(ECO_START_KEYS) $(ECO_ROUND_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(ECO_ROUND_VARIANT)
 	@key=$$(sha256sum < $(ECO_BASE_KEYS)/close.key | cut -c1-64); \
 	if [ ! -f $(ECO_START_RUNS)/6_final.odb ] || [ ! -f $(ECO_START_KEYS)/start.key ] || \
 	   [ "$$(cat $(ECO_START_KEYS)/start.key)" != "$$key" ]; then \
@@ -107,11 +110,27 @@ eco:
 	  done; \
 	  echo $$key > $(ECO_START_KEYS)/start.key; \
 	fi
-	cp $(ECO_START_RUNS)/1_2_yosys.v $(ECO_RUNS)/1_2_yosys.v
+	cp $(ECO_START_RUNS)/1_2_yosys.v $(ECO_ROUND_RUNS)/1_2_yosys.v
 	$(MAKE) --no-print-directory eco-round FLOW_VARIANT=$(ECO_START)
+	$(MAKE) --no-print-directory eco-close
 
 eco-round:
 	$(call flow_stage,eco,start,$(ECO_INPUTS),Repair,$(ECO_SETTINGS),$(ECO_SESSIONS),$(DONT_USE_PNR))
+
+# The closing round of the base (flow.mk) on the ECO round's routed database,
+# with the ECO's SDCs, its 85 ps transition limit for the trim session, and
+# the base's margins, keyed after the ECO round. The ECO round repairs from
+# the base's SPEF and estimates its own 959 new nets from placement; on its
+# first routed result (R15, eco2) setup at SS read -37.6 ps against +5.2 ps
+# estimated, with 70 pins over 85 ps, where the base's closing round had
+# needed only 186 nets routed again.
+ECO_CLOSE_ARGS = FLOW_VARIANT=$(ECO_START) FLOW_RUNS=$(ECO_ROUND_RUNS) CLOSE_AFTER=eco \
+                 CLOSE_VARIANT=$(ECO_VARIANT) ECO_SLEW_LIMIT=85 \
+                 REPAIR_SDC=eco/constraints/glaslyn_prf_eco_flow.sdc \
+                 REPAIR_FUNC_SDC=eco/constraints/glaslyn_prf_eco_func.sdc
+
+eco-close:
+	$(MAKE) --no-print-directory close-stage $(ECO_CLOSE_ARGS)
 
 # Sign-off of the ECO revision, then its own checks
 signoff-eco: eco

@@ -111,6 +111,23 @@ report_corner "Routed"
 # Transition, by a faster Vt of the driver
 # -----------------------------------------------------------------------------
 
+# A faster cell also takes hold slack from the paths through it. On R15's
+# first ECO try the trim's 351 swaps took hold at SS from +8.5 to -3.4 ps, so a
+# cell with a pin whose hold slack at this corner is under twice the hold
+# margin (ECO_HOLD_MARGIN) keeps its Vt. On R14's base, hold at SS was
+# +14.1 ps or more in its trim session, so no cell there was kept by it.
+set hold_guard [expr {2.0 * $::env(ECO_HOLD_MARGIN)}]
+proc hold_short {cell guard} {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $guard} {
+      return 1
+    }
+  }
+  return 0
+}
+set guarded {}
+
 # The limit less the margin, for the report of pins over it. The limit is
 # 100 ps, or the revision's own (ECO_SLEW_LIMIT, in ps: 85 for the ECO).
 if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne ""} {
@@ -156,9 +173,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [$driver instance]]
-      if {![dict exists $frozen [$inst getName]]} {
-        dict set drivers [$inst getName] $inst
+      if {[dict exists $frozen [$inst getName]]} {
+        continue
       }
+      if {[hold_short [$driver instance] $hold_guard]} {
+        dict set guarded [$inst getName] 1
+        continue
+      }
+      dict set drivers [$inst getName] $inst
     }
   }
   set swapped 0
@@ -190,6 +212,8 @@ report_corner "After transition repair"
 # on a path with less than the margin goes to the next faster Vt, and the
 # paths are timed again, until none is left or no cell can be made faster.
 set margin $::env(ECO_SETUP_MARGIN)
+
+
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $margin]
@@ -200,9 +224,15 @@ for {set round 1} {$round <= 10} {incr round} {
   foreach end $ends {
     foreach pin [[$end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL" && ![dict exists $frozen [$inst getName]]} {
-        dict set cells [$inst getName] $inst
+      if {$inst eq "NULL" || [dict exists $frozen [$inst getName]] ||
+          [dict exists $cells [$inst getName]]} {
+        continue
       }
+      if {[hold_short [$pin instance] $hold_guard]} {
+        dict set guarded [$inst getName] 1
+        continue
+      }
+      dict set cells [$inst getName] $inst
     }
   }
   set swapped 0
@@ -220,6 +250,7 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
+utl::info FLW 86 "Trim: [dict size $guarded] cells kept their Vt for hold slack under $hold_guard ps"
 report_corner "After setup repair"
 
 # Every change must be a Vt of the same kind and footprint

@@ -103,7 +103,8 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-global place-legal cts route final timing-report repair close
+.PHONY: synth floorplan place place-global place-legal cts route final timing-report repair close \
+        close-stage
 
 synth: $(FLOW_PACKAGE)
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),$(comma)Synthesis,$(SYNTH_SETTINGS),do-yosys-canonicalize do-yosys do-1_synth,$(DONT_USE_SYNTH))
@@ -218,7 +219,8 @@ CLOSE_ARGS = FLOW_VARIANT=$(CLOSE_VARIANT) \
              ECO_SDC=$(abspath $(REPAIR_SDC)) \
              GLASLYN_FUNC_SDC=$(abspath $(REPAIR_FUNC_SDC)) \
              ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
-             ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN)
+             ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
+             $(if $(ECO_SLEW_LIMIT),ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT))
 CLOSE_SETTINGS  = $(PNR_SETTINGS) $(CLOSE_ARGS)
 CLOSE_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
@@ -253,9 +255,17 @@ CLOSE_SESSIONS = \
   $(CLOSE_ORFS) CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run
 
 close: final
+	$(MAKE) --no-print-directory close-stage
+
+# The stage alone, on whatever database FLOW_RUNS holds, keyed after the stage
+# CLOSE_AFTER of FLOW_VARIANT: the ECO revision closes its own routed database
+# with it (eco/eco.mk, eco-close)
+CLOSE_AFTER ?= final
+
+close-stage:
 	@mkdir -p $(CLOSE_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(CLOSE_VARIANT)
 	cp $(FLOW_RUNS)/1_2_yosys.v $(CLOSE_RUNS)/1_2_yosys.v
-	$(call flow_stage,close,final,$(CLOSE_INPUTS),Repair,$(CLOSE_SETTINGS),$(CLOSE_SESSIONS),$(DONT_USE_PNR))
+	$(call flow_stage,close,$(CLOSE_AFTER),$(CLOSE_INPUTS),Repair,$(CLOSE_SETTINGS),$(CLOSE_SESSIONS),$(DONT_USE_PNR))
 
 $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 	@mkdir -p $(dir $@)

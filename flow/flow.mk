@@ -210,7 +210,7 @@ CLOSE_SLEW_MARGIN  ?= 3
 
 CLOSE_INPUTS    = flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_trim.tcl \
                   $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
-CLOSE_ARGS = FLOW_VARIANT=$(CLOSE_VARIANT) \
+CLOSE_ARGS = $(strip FLOW_VARIANT=$(CLOSE_VARIANT) \
              ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb \
              ECO_SLOW_SPEF=$(REPAIR_SPEF) \
              ECO_FAST_SPEF=$(REPAIR_SPEF) \
@@ -220,7 +220,7 @@ CLOSE_ARGS = FLOW_VARIANT=$(CLOSE_VARIANT) \
              GLASLYN_FUNC_SDC=$(abspath $(REPAIR_FUNC_SDC)) \
              ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
              ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
-             $(if $(ECO_SLEW_LIMIT),ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT))
+             $(if $(ECO_SLEW_LIMIT),ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)))
 CLOSE_SETTINGS  = $(PNR_SETTINGS) $(CLOSE_ARGS)
 CLOSE_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 

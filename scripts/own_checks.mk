@@ -6,7 +6,7 @@ OWN_CHECKS_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base_closed
 OWN_CHECKS_WORK    ?= build/own_checks
 
 .PHONY: own-checks scan-sim four-state physical-checks idle-power test-own-checks \
-        own-checks-eco eco-disturbance
+        own-checks-eco eco-disturbance data-transition
 
 # Every check runs, so that each writes or clears its own pending row
 own-checks:
@@ -33,6 +33,14 @@ idle-power:
 	  --odb $(OWN_CHECKS_RESULTS)/6_final.odb --sdc $(OWN_CHECKS_RESULTS)/6_final.sdc \
 	  --spef $(OWN_CHECKS_RESULTS)/6_final.spef --work $(OWN_CHECKS_WORK)/idle_power
 
+# Data transition with the clock network's pins aside, which sign-off's
+# electrical check cannot set apart (data_transition.py); run for the ECO
+# revision, whose frozen tree has pins over its 85 ps
+data-transition:
+	python3 scripts/data_transition.py --odb $(OWN_CHECKS_RESULTS)/6_final.odb \
+	  --sdc $(OWN_CHECKS_RESULTS)/6_final.sdc --spef $(OWN_CHECKS_RESULTS)/6_final.spef \
+	  --work $(OWN_CHECKS_WORK)/data_transition
+
 test-own-checks:
 	bash tests/test_own_checks.sh
 	bash tests/test_eco_disturbance.sh
@@ -51,7 +59,7 @@ OWN_CHECKS_ECO = OWN_CHECKS_RESULTS=$(OWN_CHECKS_ECO_RESULTS) OWN_CHECKS_WORK=$(
 
 own-checks-eco:
 	@status=0; \
-	for target in scan-sim physical-checks idle-power; do \
+	for target in scan-sim physical-checks idle-power data-transition; do \
 	  $(MAKE) --no-print-directory $$target $(OWN_CHECKS_ECO) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-disturbance || status=1; \

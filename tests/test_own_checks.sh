@@ -126,6 +126,21 @@ expect_failure physical_checks hold_buffer_area \
     --macro-clock-pins 0 --work "$scratch/physical" --pending "$pending"
 
 # ------------------------------------------------------------------------------
+# Data transition: the gcd block under a 1 ps transition limit
+# ------------------------------------------------------------------------------
+
+cp "$gcd_results/6_final.sdc" "$scratch/tight.sdc"
+echo "set_max_transition 1 [current_design]" >> "$scratch/tight.sdc"
+expect_failure data_transition data_transition \
+  python3 scripts/data_transition.py --odb "$gcd_results/6_final.odb" --sdc "$scratch/tight.sdc" \
+    --spef "$gcd_results/6_final.spef" --macro-lib --work "$scratch/data_transition" \
+    --pending "$pending"
+grep -q "^data_transition .*SS [1-9][0-9]* data pins over" "$pending" || {
+  echo "FAIL  data_transition failed for another reason than data pins over the limit"
+  failed=$((failed + 1))
+}
+
+# ------------------------------------------------------------------------------
 # Idle power: a gcd workload whose idle window carries full traffic
 # ------------------------------------------------------------------------------
 

@@ -117,14 +117,24 @@ report_corner "Routed"
 # margin (ECO_HOLD_MARGIN) keeps its Vt. On R14's base, hold at SS was
 # +14.1 ps or more in its trim session, so no cell there was kept by it.
 set hold_guard [expr {2.0 * $::env(ECO_HOLD_MARGIN)}]
-proc hold_short {cell guard} {
-  foreach pin [get_pins -quiet -of_objects $cell] {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $guard} {
-      return 1
+
+# The cells on every hold path under the guard, found again before each
+# round of swaps, and before the setup paths of the round: a timing query made
+# while those paths were still in use left them dangling, and stopped the
+# session on R15's ECO closing round (an assertion in the timing graph after
+# get_property slack_min, a segmentation fault after find_timing_paths).
+proc hold_cells {guard} {
+  set cells {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max $guard] {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL"} {
+        dict set cells [$inst getName] 1
+      }
     }
   }
-  return 0
+  return $cells
 }
 set guarded {}
 
@@ -159,6 +169,7 @@ proc faster {name} {
 }
 
 for {set pass 1} {$pass <= 2} {incr pass} {
+  set short [hold_cells $hold_guard]
   utl::teeStringBegin
   report_check_types -max_slew -violators -digits 2
   set text [utl::teeStringEnd]
@@ -176,7 +187,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       if {[dict exists $frozen [$inst getName]]} {
         continue
       }
-      if {[hold_short [$driver instance] $hold_guard]} {
+      if {[dict exists $short [$inst getName]]} {
         dict set guarded [$inst getName] 1
         continue
       }
@@ -212,9 +223,8 @@ report_corner "After transition repair"
 # on a path with less than the margin goes to the next faster Vt, and the
 # paths are timed again, until none is left or no cell can be made faster.
 set margin $::env(ECO_SETUP_MARGIN)
-
-
 for {set round 1} {$round <= 10} {incr round} {
+  set short [hold_cells $hold_guard]
   set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $margin]
   if {![llength $ends]} {
@@ -228,7 +238,7 @@ for {set round 1} {$round <= 10} {incr round} {
           [dict exists $cells [$inst getName]]} {
         continue
       }
-      if {[hold_short [$pin instance] $hold_guard]} {
+      if {[dict exists $short [$inst getName]]} {
         dict set guarded [$inst getName] 1
         continue
       }

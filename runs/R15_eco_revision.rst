@@ -1,0 +1,149 @@
+=================================================================
+R15: the hold and transition ECO on R14's closed database
+=================================================================
+
+R15 is the first run of the ECO revision (requirements, section 5): hold
+uncertainty 10 ps and a transition limit of 85 ps, every other limit as in
+the base, with the clock tree, the macros and the flops frozen. It starts
+from R14's final, signed-off database of the base revision (variant
+base_closed), copied into the variant eco_start with its SPEF of each corner,
+which the two report sessions of the closing round wrote again on that final
+database first (setup +5.20 ps at SS and hold +5.00 ps at FF, sign-off's
+figures to the hundredth; 0 pins over 100 ps).
+
+The make targets of the round were started by hand on that copy, because
+R14's closing round ran partly by hand and wrote no stage key, so ``make eco``
+would have run the whole closing round of the base again first. Each step
+below names the commit of the scripts that it ran.
+
+First try (variant eco, 1de1312's ECO round without its later steps)
+--------------------------------------------------------------------
+
+``make eco-round FLOW_VARIANT=eco_start FLOW_THREADS=8``, with the sessions
+of eco.tcl then committed: hold at FF, hold at SS, transition and setup at
+SS, route.
+
+=====================================  ==========  ==========  ===========
+Session                                Setup SS    Hold (ps)   Pins over
+                                       (ps)                    85 ps
+=====================================  ==========  ==========  ===========
+Base database under the ECO's rules    --          0.00 FF     34 FF
+Hold at FF, 5 ps margin (152 buffers)  --          +5.00 FF    34 FF
+Hold at SS (nothing to repair)         -15.62      +9.08 SS    1,104 SS
+Transition (638 buffers, 22 resized)   -30.78      -2.34 SS    2 SS
+Setup (4 buffers, 36 resized)          +5.20       -2.34 SS    2 SS
+=====================================  ==========  ==========  ===========
+
+The transition buffers split long nets, so that their far loads see the edge
+sooner, and took hold at SS from +9.08 to -2.34 ps after the hold session
+had met it. The route session found 794 cells added and 45 changed, none
+moved, and routed 1,553 nets again, 942 of them new; 218 got guides of their
+own. Detailed routing on 8 threads went 11,113, 1,262, 796, 102, 19, 18
+violations in six iterations (23, 21, 9, 6, 2 and 4 minutes, peak 21 GB).
+The session was stopped there by hand, since the same database then missed
+hold at SS whatever the route, and its routing slot was needed.
+
+Changes after the first try
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The setup session repairs hold at SS again after setup, with the setup
+  margin kept (ECO_SETUP_HOLD), and a new session repairs hold at FF on its
+  database (hold_last), since the transition buffers act at FF too (1de1312).
+* The route session stops detailed routing after ten iterations and routes
+  the nets named by the violations left again in a new attempt (83554a5).
+
+Second try (variant eco2)
+-------------------------
+
+The ECO round of 1de1312 (``make eco-round FLOW_VARIANT=eco_start
+ECO_VARIANT=eco2 FLOW_THREADS=14``) up to its route session, which was
+stopped at its first iteration to take the route session of 83554a5; the
+route attempts, the trim session (without its later hold guard), the final
+report, the GDS and the report of each corner were then started by hand with
+the ECO round's settings on 14 threads.
+
+=====================================  ==========  ==========  ===========
+Session                                Setup SS    Hold (ps)   Pins over
+                                       (ps)                    85 ps
+=====================================  ==========  ==========  ===========
+Hold at FF (152 buffers)               --          +5.00 FF    34 FF
+Hold at SS (nothing to repair)         -15.62      +9.08 SS    1,104 SS
+Transition, setup, hold at SS          +5.20       +9.08 SS    2 SS
+(638 + 4 buffers, 1 hold buffer)
+Hold at FF again (16 buffers)          --          -7.14 to    0 FF
+                                                   +5.00 FF
+=====================================  ==========  ==========  ===========
+
+The route session found 811 cells added and 45 changed, none moved, and
+routed 1,574 nets again, 959 of them new; 220 got guides of their own.
+Detailed routing on 14 threads went 10,467, 1,110, 753, 51, 10, 3, 3, 0
+violations in eight iterations (47.6 minutes, peak 25.3 GB).
+
+Routed, the SPEF of the ECO round's database gave a different picture from
+the estimates that the round repaired on:
+
+=====================================  ==========  ==========  ===========
+Trim session, SS                       Setup (ps)  Hold (ps)   Pins over
+                                                               85 ps
+=====================================  ==========  ==========  ===========
+Routed                                 -37.55      +8.47       70
+Faster Vt for 49 drivers               -37.55      +8.47       48
+Faster Vt on setup paths, 10 rounds    -8.15       -3.37       48
+(351 cells in all)
+=====================================  ==========  ==========  ===========
+
+The round's own 959 new nets had been estimated from placement, and routed
+they came out slower. The 48 pins left over 85 ps are driven by cells whose
+Vt the trim could not raise further, and the trim's swaps, which it chose for
+setup alone, took hold at SS below zero.
+
+Changes after the second try
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make eco`` now runs the base's closing round again on the ECO round's
+  routed database (variant eco_round into eco): hold at FF and SS, stronger
+  drivers and pessimistic buffers for transition, Vt swaps for setup, the
+  route attempts and the trim, all under the ECO's SDCs, with the trim's
+  limit at 85 ps (7922043, 08f1e12).
+* The trim keeps the Vt of any cell with a pin under 10 ps of hold slack at
+  its corner (7922043); R14's base trim saw +14.1 ps or more, so the base
+  is unchanged.
+
+Closing round on the ECO round's database (variant eco)
+-------------------------------------------------------
+
+The second try's database became the ECO round's result (eco_round), and
+``make eco-close FLOW_THREADS=14`` (7922043) ran the base's closing round on
+it under the ECO's SDCs:
+
+=====================================  ==========  ==========  ===========
+Session                                Setup SS    Hold (ps)   Pins over
+                                       (ps)                    85 ps, SS
+=====================================  ==========  ==========  ===========
+ECO round, routed (report sessions)    -8.15       -3.37 SS,   48
+                                                   -0.38 FF
+Hold at FF (9 buffers)                 --          +5.02 FF    --
+Hold at SS (nothing to repair)         -8.15       +8.47 SS    48
+Stronger drivers (53 in 3 passes),     -3.18       +8.47 SS    8
+20 buffers in 27 nets
+Vt swaps (2 cells)                     +5.03       +8.47 SS    8
+=====================================  ==========  ==========  ===========
+
+The route session found 29 cells added and 26 changed, none moved, and
+routed 96 nets again, 38 of them new; detailed routing went 870, 78, ..., 6,
+0 violations in six iterations (about 28 minutes, waiting aside). Routed,
+the trim session read setup +3.79 ps and hold +8.51 ps at SS, with 7 pins
+over 85 ps: two leaf clock buffer inputs of the frozen tree
+(clkbuf_leaf_37/38_core_clk/A, 87.0 and 86.1 ps, as in the base), and five
+data pins on three nets driven by
+wire repeaters that are already the fastest Vt (BUFx5_ASAP7_75t_SL):
+_56680_/A1 108.4 ps, wire51677/A 100.1 ps, and _79811_/B, place41459/A and
+_79737_/B at 85.3 to 85.4 ps. These nets are 23 to 31 um between their pins
+and over 100 ps only in the routed SPEF: the closing round's buffering judges
+a net by its estimate, which showed them under the limit, and three passes of
+stronger drivers did not reach them.
+
+The trim session of 7922043 then stopped with an assertion in OpenSTA's
+timing graph at its first query of a pin's hold slack (get_property
+slack_min). Its hold guard now enumerates the hold paths under 10 ps instead
+and keeps the cells on them.

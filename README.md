@@ -19,22 +19,29 @@ across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
 **Status: the base revision is signed off (SIGNOFF PASS, run R14); the ECO
-revision is not.** The RTL is frozen, and runs R13 and R14 (the same flow,
-repeated exactly from an empty build folder on a new machine) took it
-through clean detailed routing. In R14 the closing round (`make close`)
-repaired hold at FF and SS, transition and setup on the routed database from
-its SPEF, routed only the 262 nets it changed or that lost a pin's access
-point, and mended the routed result's last misses (-8.1 ps on one output
-port path, 1 ps over on two pins) by Vt swaps alone. R14's whole sign-off
-run on that database ended SIGNOFF PASS with 28 checks passed and wrote
+revision is not.** The RTL is frozen. In R14 the closing round (`make
+close`) repaired hold at FF and SS, transition and setup on the routed
+database from its SPEF, routed only the nets it changed, and mended the
+routed result's last misses by Vt swaps alone; R14's whole sign-off run on
+that database ended SIGNOFF PASS with 28 checks passed and wrote
 runs/signoff.csv (worst setup +5.2 ps, worst hold +5.0 ps;
-runs/R14_close_on_route.rst). Two of the route sessions and the trim's apply
-session were started by hand on the stage's own outputs, so `make close`
-and `make signoff` from a clean checkout have not run end to end with the
-committed scripts, and the targets table below still gives R13's figures
-where R14's are not yet copied in. The ECO revision has its scripts and
-configuration, and has not been run through routing. Figures name their
-run, and records are in `runs/`.
+runs/R14_close_on_route.rst), and every own check passed on it. R16 started
+`make signoff` in a clean clone with an empty build folder: synthesis to the
+final stage ran with the committed scripts and repeated R14's database
+exactly, and the run was stopped at the start of its closing round for lack
+of machine time, so `make signoff` from a clean checkout has not yet run to
+its end (runs/R16_clean_checkout.rst).
+
+The ECO revision (R15, runs/R15_eco_revision.rst) has been routed clean
+twice: the ECO round on a copy of R14's final database, then the base's
+closing round on the ECO round's routed database. Its last routed database
+still misses the 85 ps transition limit on five data pins at SS (three nets
+whose routed wires make them slower than the repair's estimate) and on two
+clock pins of the frozen tree (87.0 and 86.1 ps at SS, as in the base),
+which no ECO may touch; sign-off's electrical check cannot set clock pins
+apart from data pins, so the own check `data_transition` stands in for that
+part (signoff/pending). Figures name their run, and records are in
+`runs/`.
 
 ## Targets
 
@@ -95,8 +102,8 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make signoff` | both revisions: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
-| `make eco` | the ECO revision: hold, transition and setup sessions under the ECO's rules (10 ps hold uncertainty, 85 ps transition) on a copy of the closed base database, and the closing round's route session, into the variant `eco` |
-| `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own disturbance check |
+| `make eco` | the ECO revision on a copy of the closed base database, under the ECO's rules (10 ps hold uncertainty, 85 ps transition): the ECO round (hold at FF and SS, transition and setup at SS with hold again, hold again at FF, then only the changed nets routed and a Vt trim) into the variant `eco_round`, then the base's closing round again on that routed database into the variant `eco`, which sign-off judges |
+| `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own checks: scan shift, the physical checks, idle power, data transition with the clock network aside, and the disturbance count |
 | `make views` | the hand-off views of each revision that has a final database, under `build/views/` (integration notes, section 9) |
 
 `build/` may be a link to a cache folder; a clean checkout builds every

@@ -147,3 +147,34 @@ The trim session of 7922043 then stopped with an assertion in OpenSTA's
 timing graph at its first query of a pin's hold slack (get_property
 slack_min). Its hold guard now enumerates the hold paths under 10 ps instead
 and keeps the cells on them.
+
+With the hold paths found first, the trim session (c7f3cdf) gave 24 cells a
+faster Vt, none kept by the hold guard, and the final report and the report
+of each corner followed:
+
+======  ==========  ==========  ====================================
+Corner  Setup (ps)  Hold (ps)   Pins over 85 ps
+======  ==========  ==========  ====================================
+SS      +5.02       +8.51       7: 5 data pins on 3 nets, 2 clock
+FF      +200.44     +4.95       2
+======  ==========  ==========  ====================================
+
+Disturbance against R14's final database (``make eco-disturbance``): 1.99%
+of 61,167 instances, 840 added, 375 resized, none moved or removed, against
+the 4% allowed.
+
+What is open
+------------
+
+* The five data pins over 85 ps at SS. Their drivers are the fastest Vt, and
+  the closing round's buffering judged their nets by an estimate that showed
+  them under the limit. The next closing pass should make such drivers
+  stronger until the SPEF's slew is met (more than three passes, or by more
+  than one step) or buffer them from the SPEF's figure, and then route and
+  trim again.
+* The two clock pins of the frozen tree at SS (87.0 and 86.1 ps). No ECO may
+  change them, and sign-off's electrical check holds them to the data
+  transition limit; the own check ``data_transition`` judges data pins alone.
+* The commands of this record were started by hand, as listed, and the
+  closing round's first trim session crashed; ``make eco`` from the closed
+  base has not run as one command, nor ``make signoff-eco``.

@@ -35,5 +35,9 @@ R13   repair stage, routed        stopped       +0.25     --         +2.73      
 R13   every net again, 85 open    sign-off      -19.9     -64.0      +2.0       0         0       64,586       7,744
 R13   closing round, 82 open      stopped       --        --         --         --        0       --           see record
 R14   R13's flow, new machine     routed        -13.3     -70.2      -2.9       0         0       64,072       see record
-R14   closing round, trim         sign-off      +5.2      0          +5.0       0         0       see record   7700.5
+R14   closing round, trim         sign-off      +5.2      0          +5.0       0         0       see record   7,700.5
+R15   ECO round, first try        stopped       +5.2 est  --         -2.3 SS    --        18      see record   see record
+R15   ECO round, routed           routed        -8.15     -8.15      -0.38      --        0       see record   see record
+R15   ECO closing round, trim     routed        +5.02     0          +4.95      --        0       see record   see record
+R16   clean checkout, R14's flow  routed        -13.3     -70.2      -2.9       0         0       64,072       see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -5,6 +5,9 @@
 OWN_CHECKS_RESULTS ?= build/flow/results/asap7/glaslyn_prf/base_closed
 OWN_CHECKS_WORK    ?= build/own_checks
 
+# The sign-off run whose extraction of each corner the physical checks read
+OWN_CHECKS_SIGNOFF ?= build/signoff/glaslyn_prf
+
 .PHONY: own-checks scan-sim four-state physical-checks idle-power test-own-checks \
         own-checks-eco eco-disturbance data-transition
 
@@ -26,7 +29,7 @@ four-state:
 physical-checks:
 	python3 scripts/physical_checks.py --odb $(OWN_CHECKS_RESULTS)/6_final.odb \
 	  --sdc $(OWN_CHECKS_RESULTS)/6_final.sdc --spef $(OWN_CHECKS_RESULTS)/6_final.spef \
-	  --work $(OWN_CHECKS_WORK)/physical --threads 4
+	  --signoff $(OWN_CHECKS_SIGNOFF) --work $(OWN_CHECKS_WORK)/physical --threads 4
 
 idle-power:
 	python3 scripts/idle_power.py --netlist $(OWN_CHECKS_RESULTS)/6_final.v \
@@ -55,7 +58,7 @@ OWN_CHECKS_ECO_RESULTS  ?= build/flow/results/asap7/glaslyn_prf/eco
 # The base revision's checks again on the ECO's database, each under a key of
 # its own, then the disturbance count
 OWN_CHECKS_ECO = OWN_CHECKS_RESULTS=$(OWN_CHECKS_ECO_RESULTS) OWN_CHECKS_WORK=$(OWN_CHECKS_WORK)/eco \
-                 OWN_KEY_PREFIX=eco_
+                 OWN_CHECKS_SIGNOFF=build/signoff/glaslyn_prf_eco OWN_KEY_PREFIX=eco_
 
 own-checks-eco:
 	@status=0; \

@@ -178,3 +178,33 @@ What is open
 * The commands of this record were started by hand, as listed, and the
   closing round's first trim session crashed; ``make eco`` from the closed
   base has not run as one command, nor ``make signoff-eco``.
+
+Whole sign-off run of the ECO revision
+--------------------------------------
+
+``signoff run signoff/glaslyn_prf_eco.toml -j 14 --out
+build/signoff/glaslyn_prf_eco`` on the closing round's final database
+(variant eco), without --record: SIGNOFF FAIL, 28 checks passed, failed
+electrical and record; antenna, rebuilt, levels and faults not applicable.
+
+* electrical: slew in both modes, 7 pins over 85 ps at SS (the five data
+  pins and two clock pins above; worst _56680_/A1 108.4 ps) and 2 at TT and
+  FF (_56680_/A1 98.1 and 93.1 ps, wire51677/A 90.8 and 86.4 ps).
+* record: runs/signoff.csv has no row for glaslyn_prf_eco yet.
+* slack, 36 of 36: setup +5.03 ps at SS (iss_src_tag[13] to an arbiter
+  register), hold +8.51 ps at SS, +7.21 ps at TT and +4.95 ps at FF with
+  10 ps of uncertainty.
+* clocks: slew at TT 58.3 ps, port skew 38.9 ps, mean core_clk arrival
+  375.3 / 274.9 / 216.8 ps at SS/TT/FF.
+* frozen: no change to the clock tree, logic, ports, pins, pin order or
+  outline; goals: disturbance 2.01% (the own count gives 1.99%).
+* IR drop VDD 2.28%, VSS 2.06%; power 124.5 mW at TT; routing 0 violations
+  and 0 of 63,535 nets open; DRC, LVS, equivalence with the synthesised
+  netlist and the RTL, gate simulation, bench, coverage and mutants passed.
+
+The own checks on the same database (``make own-checks-eco`` by its parts):
+scan shift, SLVT 3.1%, hold buffers 2.62%, skew 69.5 / 58.6 / 52.0 ps,
+utilization 49.3%, idle power 13.0% and disturbance 1.99% passed;
+data_transition failed as above. The physical checks of this run read the
+base's sign-off extraction (fixed in c2fe365), which leaves its skew and
+cell figures as they are but makes its ECO exposure figure meaningless.

@@ -123,9 +123,13 @@ eco-round:
 # the base's SPEF and estimates its own 959 new nets from placement; on its
 # first routed result (R15, eco2) setup at SS read -37.6 ps against +5.2 ps
 # estimated, with 70 pins over 85 ps, where the base's closing round had
-# needed only 186 nets routed again.
+# needed only 186 nets routed again. Its transition step also puts a repeater
+# halfway along each long net whose routed wire keeps a pin over the limit
+# after the stronger-driver passes (ECO_CLOSE_SPLIT, eco_close.tcl): on R15's
+# closing round three passes left five such pins, 85.3 to 108.4 ps after
+# routing, on nets of 22 to 31 um.
 ECO_CLOSE_ARGS = FLOW_VARIANT=$(ECO_START) FLOW_RUNS=$(ECO_ROUND_RUNS) CLOSE_AFTER=eco \
-                 CLOSE_VARIANT=$(ECO_VARIANT) ECO_SLEW_LIMIT=85 \
+                 CLOSE_VARIANT=$(ECO_VARIANT) ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1 \
                  REPAIR_SDC=eco/constraints/glaslyn_prf_eco_flow.sdc \
                  REPAIR_FUNC_SDC=eco/constraints/glaslyn_prf_eco_func.sdc
 

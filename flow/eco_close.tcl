@@ -197,12 +197,109 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+# A long routed wire slows the edge by itself, and a stronger driver then
+# gains little: on R15's ECO closing round, three passes took _56680_/A1 only
+# from 134.0 to 118.9 ps, since its BUFx5 driver's own edge was 47 ps and the
+# 31 um wire to the pin added the rest (108.4 ps routed). The input pins still
+# over the limit in the routed SPEF get a repeater halfway along their net:
+# between the driver and the middle of the far loads, those at least half as
+# far from the driver as the farthest, which it drives. Nets shorter than
+# 10 um, and nets with a port, are left to repair_design below. The ECO's
+# closing round asks for it (ECO_CLOSE_SPLIT); the base's closing round, whose
+# repair_design met the base's limit on R14 with 0 pins over after routing,
+# runs without it, so that its signed-off database is rebuilt unchanged.
+proc split_long_nets {frozen} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 2
+  set text [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [$pin is_driver]} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
+    if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    dict set nets [$net getName] [list $net $sta_net]
+  }
+  set split 0
+  dict for {name entry} $nets {
+    lassign $entry net sta_net
+    set driver ""
+    set loads {}
+    foreach sta_pin [get_pins -of_objects $sta_net] {
+      set iterm [sta::sta_to_db_pin $sta_pin]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $iterm $sta_pin]
+      }
+    }
+    if {$driver eq "" || [dict exists $frozen [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    if {!$ok} {
+      continue
+    }
+    set far_distance 0
+    set placed {}
+    foreach load $loads {
+      lassign $load iterm sta_pin
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        lappend placed [list $sta_pin $x $y $distance]
+        set far_distance [expr {max($far_distance, $distance)}]
+      }
+    }
+    if {$far_distance < 10 * $dbu} {
+      continue
+    }
+    set far_pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach entry $placed {
+      lassign $entry sta_pin x y distance
+      if {$distance >= 0.5 * $far_distance} {
+        lappend far_pins $sta_pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set count [llength $far_pins]
+    set x [expr {($dx + $sx / $count) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / $count) / 2.0 / $dbu}]
+    incr split
+    insert_buffer -net $sta_net -load_pins $far_pins -buffer_cell $::split_buffer \
+      -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
+    utl::info FLW 72 "Close: $name split at ([format %.2f $x], [format %.2f $y]) um, $count of [llength $loads] loads behind the repeater, [format %.1f [expr {$far_distance / double($dbu)}]] um to the farthest"
+  }
+  utl::info FLW 73 "Close: $split long nets given a repeater halfway"
+}
+
 # The swaps above were made in the database, which leaves the parasitics'
 # state unknown to repair (EST-0104): the estimate is made again and the SPEF
 # read over it, as when loading. The stronger drivers keep their nets' wires.
 estimate_parasitics -placement
 read_spef -corner $corner $::env(ECO_SLOW_SPEF)
 estimate_new_nets $block $before
+
+# The repeaters of long nets, after that, since the buffering commands need
+# the parasitics' state known; the nets that they split are estimated anew
+if {[info exists ::env(ECO_CLOSE_SPLIT)] && $::env(ECO_CLOSE_SPLIT)} {
+  set split_buffer BUFx4_ASAP7_75t_L
+  split_long_nets $frozen
+  estimate_new_nets $block $before
+}
 
 # Nets still over the limit get buffers, judged with a pessimistic estimate so
 # that the routed nets that the SPEF shows over the limit are buffered

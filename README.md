@@ -19,7 +19,7 @@ across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
 **Status: the base revision is signed off (SIGNOFF PASS, run R14); the ECO
-revision is not.** The RTL is frozen. In R14 the closing round (`make
+revision is not (SIGNOFF OPEN, run R18, on one `tool:` item).** The RTL is frozen. In R14 the closing round (`make
 close`) repaired hold at FF and SS, transition and setup on the routed
 database from its SPEF, routed only the nets it changed, and mended the
 routed result's last misses by Vt swaps alone; R14's whole sign-off run on
@@ -32,21 +32,26 @@ exactly, and the run was stopped at the start of its closing round for lack
 of machine time, so `make signoff` from a clean checkout has not yet run to
 its end (runs/R16_clean_checkout.rst).
 
-The ECO revision (R15, runs/R15_eco_revision.rst) has been routed clean
-twice: the ECO round on a copy of R14's final database, then the base's
-closing round on the ECO round's routed database. Its last routed database
-still misses the 85 ps transition limit on five data pins at SS (three nets
-whose routed wires make them slower than the repair's estimate) and on two
-clock pins of the frozen tree (87.0 and 86.1 ps at SS, as in the base),
-which no ECO may touch; sign-off's electrical check cannot set clock pins
-apart from data pins, so the own check `data_transition` stands in for that
-part. R15's whole sign-off run of the ECO revision ended SIGNOFF FAIL on
-those transition items and on its record (no run recorded yet), with every
-other check passed: slack in both modes at every corner (setup +5.0 ps at
-SS, hold +4.9 ps at FF under 10 ps of uncertainty), clocks, IR drop,
-routing, DRC, LVS, equivalence, the frozen tree, macros and flops, and the
-disturbance goal (2.0%). The misses stand in signoff/pending. Figures name
-their run, and records are in `runs/`.
+The ECO revision (runs/R15_eco_revision.rst, runs/R18_eco_split.rst) is
+routed clean: the ECO round on a copy of R14's final database, then the
+base's closing round on the ECO round's routed database, which in R18 also
+put a repeater halfway along each long net whose routed wire kept a data pin
+over 85 ps. R18's whole sign-off run of the ECO revision ended **SIGNOFF
+OPEN**, so the ECO revision is not signed off: 28 checks passed (slack in
+both modes at every corner, setup +5.0 ps at SS, hold +4.6 ps at FF under
+10 ps of uncertainty; clocks, IR drop, routing, DRC, LVS, equivalence, the
+frozen tree, macros and flops, and the disturbance goal at 2.0%), and the
+electrical check failed only on two pins of the frozen clock tree at SS
+(clkbuf_leaf_37/38_core_clk/A, 87.0 and 86.1 ps against 85 ps), which no
+ECO may touch. That item stands in signoff/pending as a `tool:` row: the
+change order limits data transition, but `signoff` judges transition only
+against the SDC's design-wide limit, and OpenSTA gives a clock's
+`-clock_path` limit only to ideal clock pins, so a propagated tree's pins
+take the data limit; an SDC that set the data limit alone failed sign-off's
+sdc check. The own check `data_transition` (`make data-transition`, with
+the clock network's pins set apart) stands in for the data pins: none over
+85 ps at SS, TT or FF on R18's database. Figures name their run, and records
+are in `runs/`.
 
 ## Targets
 
@@ -55,33 +60,34 @@ measured figure of each revision. Base figures come from R14's third whole
 sign-off run (`signoff run signoff/glaslyn_prf.toml --record`, SIGNOFF PASS;
 its runs/signoff.csv is committed in 440bcb7) on the closing round's final
 database, and from the own checks (`make own-checks`) on the same database.
-ECO figures come from R15's whole sign-off run of the ECO revision
-(`signoff run signoff/glaslyn_prf_eco.toml -j 14`, SIGNOFF FAIL on
-electrical and record, every other check passed) on the closing round's
-database of commit c7f3cdf's scripts, and from the ECO's own checks there.
+ECO figures come from R18's whole sign-off run of the ECO revision
+(`signoff run signoff/glaslyn_prf_eco.toml --record`, SIGNOFF OPEN: every
+check passed but electrical, open on its `tool:` row; runs/signoff.csv holds
+its figures) on the closing round's database of commit 0bc6252's scripts,
+and from the ECO's own checks (`make own-checks-eco` by its parts) there.
 
 | Target | Limit | Base revision | Run | ECO revision |
 |---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R15 sign-off) |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL |
 | Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R15 sign-off) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.5 / +7.2 / +4.9 ps with 10 ps uncertainty (R15 sign-off) |
-| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | **missed**: 108.4 ps at SS (_56680_/A1); 5 data pins over 85 ps at SS, 2 at TT and FF, and 2 pins of the frozen clock tree at SS (87.0, 86.1 ps) (R15 sign-off, own check) |
-| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R15 sign-off) |
-| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R15 sign-off) |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 69.5 / 58.6 / 52.0 ps, tree frozen (R15 own check) |
-| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 274.9 / 216.8 ps (R15 sign-off) |
-| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,227 cells (R15) |
-| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R15 sign-off) |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.17 mW, R15) |
-| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R15) |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R15 sign-off) |
-| Instances changed by the ECO | at most 4% | not applicable | | 1.99% (840 added, 375 resized; own check), 2.01% (sign-off goal) (R15) |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.9% (sign-off), 49.3% (own check) (R15) |
-| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,535 nets open (R15 sign-off) |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R15 sign-off) |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R15 sign-off) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) |
+| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) |
+| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) |
+| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) |
+| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) |
+| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) |
+| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) |
+| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) |
+| Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) |
+| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) |
 | Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL |
 

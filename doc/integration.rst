@@ -224,20 +224,23 @@ files stand without the project's scripts. The ECO revision's SDC files carry
 
 The views of R14's final database (base revision) were written by
 ``make views-base`` with three sessions side by side on one thread each, in
-476 s. Their sizes are listed below. The ECO revision's column is filled from
-its own final database once ``make views-eco`` has run on it.
+476 s, and those of R18's final database (ECO revision) by ``make views-eco
+-j 3`` in 249 s. Their sizes are listed below.
 
 ==========================  ============  ===========================
-File                        Base (R14)    ECO
+File                        Base (R14)    ECO (R18)
 ==========================  ============  ===========================
-``glaslyn_prf.gds``         105.5 MB      not built
-``glaslyn_prf.lef``         268 kB        not built
-each ``.lib``               1.46 MB       not built
-``glaslyn_prf.v``           7.3 MB        not built
-each ``.spef``              139.3 MB      not built
-``glaslyn_prf_func.sdc``    0.79 MB       not built
-``glaslyn_prf_shift.sdc``   0.76 MB       not built
+``glaslyn_prf.gds``         105.5 MB      106.6 MB
+``glaslyn_prf.lef``         268 kB        268 kB
+each ``.lib``               1.46 MB       1.46 MB
+``glaslyn_prf.v``           7.3 MB        7.4 MB
+each ``.spef``              139.3 MB      140.9 MB
+``glaslyn_prf_func.sdc``    0.79 MB       0.80 MB
+``glaslyn_prf_shift.sdc``   0.76 MB       0.78 MB
 ==========================  ============  ===========================
+
+The ECO revision's LEF equals the base's byte for byte, since the ECO keeps
+the outline, the pins and the grid.
 
 10. Estimates
 =============

@@ -18,19 +18,20 @@ twelve upright macros (dark grey) with the two copies of each bank facing
 across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: the base revision is signed off (SIGNOFF PASS, run R14); the ECO
-revision is not (SIGNOFF OPEN, run R18, on one `tool:` item).** The RTL is frozen. In R14 the closing round (`make
-close`) repaired hold at FF and SS, transition and setup on the routed
-database from its SPEF, routed only the nets it changed, and mended the
-routed result's last misses by Vt swaps alone; R14's whole sign-off run on
-that database ended SIGNOFF PASS with 28 checks passed and wrote
-runs/signoff.csv (worst setup +5.2 ps, worst hold +5.0 ps;
-runs/R14_close_on_route.rst), and every own check passed on it. R16 started
-`make signoff` in a clean clone with an empty build folder: synthesis to the
-final stage ran with the committed scripts and repeated R14's database
-exactly, and the run was stopped at the start of its closing round for lack
-of machine time, so `make signoff` from a clean checkout has not yet run to
-its end (runs/R16_clean_checkout.rst).
+**Status: the base revision is signed off (SIGNOFF PASS, from a clean
+checkout in run R17 at 0bc6252, as in R14); the ECO revision is not
+(SIGNOFF OPEN, run R18, on one `tool:` item).** The RTL is frozen. The
+closing round (`make close`) repairs hold at FF and SS, transition and setup
+on the routed database from its SPEF, routes only the nets it changed, and
+mends the routed result's last misses by Vt swaps alone. R14's whole
+sign-off run on its database ended SIGNOFF PASS and wrote runs/signoff.csv
+(worst setup +5.2 ps, worst hold +5.0 ps; runs/R14_close_on_route.rst). In
+R17, `make signoff` in a clean clone whose build folder started empty (R16)
+rebuilt that database exactly (netlist byte for byte, DEF but for its
+comments), its whole sign-off run ended SIGNOFF PASS with the record check
+passed, and every own check passed (runs/R17_clean_signoff.rst). The same
+command then went on to the ECO revision, which R17 runs from that clean
+base.
 
 The ECO revision (runs/R15_eco_revision.rst, runs/R18_eco_split.rst) is
 routed clean: the ECO round on a copy of R14's final database, then the
@@ -60,6 +61,9 @@ measured figure of each revision. Base figures come from R14's third whole
 sign-off run (`signoff run signoff/glaslyn_prf.toml --record`, SIGNOFF PASS;
 its runs/signoff.csv is committed in 440bcb7) on the closing round's final
 database, and from the own checks (`make own-checks`) on the same database.
+R17's `make signoff` from a clean checkout (commit 0bc6252) rebuilt the same
+database and gave the same figures (SIGNOFF PASS, record within 2%, every
+own check passed).
 ECO figures come from R18's whole sign-off run of the ECO revision
 (`signoff run signoff/glaslyn_prf_eco.toml --record`, SIGNOFF OPEN: every
 check passed but electrical, open on its `tool:` row; runs/signoff.csv holds

@@ -276,3 +276,17 @@ items below, which the SoC must take from elsewhere or do without.
 * Reference pins. The mode SDCs time the ports from a register clock pin near
   the mean arrival, chosen at TT. They name inner pins, so they serve only with
   the block's own netlist and parasitics.
+
+12. Release
+===========
+
+Release 1.0 is commit def6516 of the repository, tagged ``v1.0``. Run R17
+built both revisions on it from a clean checkout with ``make signoff`` (its
+base part at 0bc6252, whose flow inputs are the same), and ``make views``
+wrote their views there. The release runs of sign-off (``signoff run
+--release``) gave SIGNOFF PASS for the base revision and SIGNOFF FAIL for the
+ECO revision, whose one failing item is two pins of the frozen clock tree at
+SS held to the 85 ps data transition limit (87.0 and 86.1 ps): the ECO
+revision is not signed off. Its data pins are all within 85 ps at SS, TT and
+FF (the project's own data transition check), and its clock-pin slew at TT is
+58.3 ps against 60 ps.

@@ -63,5 +63,61 @@ signoff-eco FLOW_THREADS=14`` started. The ECO round's start copy (variant
 eco_start) had been made by the first command, from this build's closed
 base.
 
-The ECO part was still running when this record was first committed; its
-result follows below once it ends.
+``make signoff-eco FLOW_THREADS=14`` (def6516): 170 minutes to the end of
+its own checks.
+
+* ECO round (make eco-round): hold at FF, hold at SS, transition, setup and
+  hold at SS, hold again at FF, then the route session (811 cells added,
+  45 changed, 1,574 nets; detailed routing 10,467, 1,110, 753, 51, 10, 3,
+  3, 0 violations), trim and reports. Its final netlist equals R15's
+  eco_round byte for byte, which R15 had reached partly by hand: ``make
+  eco`` now makes it as one command.
+* ECO closing round (make eco-close): as in R18, 53 stronger drivers, 13
+  repeaters on long nets, 11 buffers, 4 Vt swaps; route 679, 55, 36, 11,
+  11, 0 violations; trim. Its final netlist equals R18's byte for byte.
+* ECO whole sign-off run (``signoff run signoff/glaslyn_prf_eco.toml``):
+  **SIGNOFF OPEN**, 29 checks passed, record passed (24 of 24 figures
+  within 2% of R18's rows), electrical open only on the two frozen clock
+  pins at SS (87.0 and 86.1 ps) under its 'tool:' row; setup +5.03 ps at
+  SS, hold +8.42 / +7.30 / +4.58 ps at SS/TT/FF, disturbance goal 2.02%,
+  power 124.5 mW, as in R18.
+* ECO own checks (make own-checks-eco): scan shift, SLVT 3.1%, hold
+  buffers 2.62%, routed utilization 49.3%, core clock skew 68.5 / 57.6 /
+  51.1 ps, ECO exposure 0.00%, idle power 13.0% (4.063 of 31.164 mW),
+  data transition (0 data pins over 85 ps at SS, TT and FF; the two clock
+  pins apart) and disturbance 1.99% (844 added, 376 resized): all PASS.
+
+So ``make signoff`` from a clean checkout builds both revisions without a
+hand step: the base ends SIGNOFF PASS and the ECO SIGNOFF OPEN on its one
+'tool:' row, with every own check of both passing. It ran as two commands
+here (the base part on 7 threads, the ECO part on 14), split by hand at the
+ECO round's first session.
+
+Views and release runs
+----------------------
+
+* ``make views-base`` in the clone (def6516, 338 s, one session at a time):
+  LEF, netlist and both SDC files equal those of main's build (R14's
+  database) byte for byte; each Liberty file holds the same lines, with a
+  few timing groups of one pin in another order.
+* ``make views-eco -j 3`` in the clone after the ECO part (364 s): LEF,
+  netlist and both SDC files equal those that R18 wrote in main's build,
+  and each Liberty file holds the same lines.
+* ``signoff run signoff/glaslyn_prf.toml --release -j 2 --out
+  build/signoff/glaslyn_prf_release`` (def6516, 88 minutes beside the ECO
+  runs): **SIGNOFF PASS** with the release bars, 29 checks passed.
+* ``signoff run signoff/glaslyn_prf_eco.toml --release -j 6 --out
+  build/signoff/glaslyn_prf_eco_release`` (def6516, 43 minutes beside the
+  ECO's own checks): **SIGNOFF FAIL**, 29 checks passed and electrical
+  failed, since a release admits no open item: the same two frozen clock
+  pins at SS under the 'tool:' row.
+
+What is open
+------------
+
+* The ECO revision is not signed off: its electrical check stays open on
+  the two frozen clock pins (signoff/pending, 'tool:' row), and its release
+  run fails on it.
+* ``make signoff`` ran as two commands, split by hand between the base part
+  and the ECO part to change the thread count; each part ran its committed
+  targets without a hand step.

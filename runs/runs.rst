@@ -41,5 +41,6 @@ R15   ECO round, routed           routed        -8.15     -8.15      -0.38      
 R15   ECO closing round, trim     routed        +5.02     0          +4.95      --        0       see record   see record
 R16   clean checkout, R14's flow  routed        -13.3     -70.2      -2.9       0         0       64,072       see record
 R17   clean checkout, sign-off    sign-off      +5.20     0          +5.00      0         0       64,072       7,700.5
+R17   (same) ECO revision         sign-off      +5.03     0          +4.58      --        0       see record   see record
 R18   ECO close, long-net split   sign-off      +5.03     0          +4.58      --        0       see record   see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

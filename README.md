@@ -30,8 +30,8 @@ R17, `make signoff` in a clean clone whose build folder started empty (R16)
 rebuilt that database exactly (netlist byte for byte, DEF but for its
 comments), its whole sign-off run ended SIGNOFF PASS with the record check
 passed, and every own check passed (runs/R17_clean_signoff.rst). The same
-command then went on to the ECO revision, which R17 runs from that clean
-base.
+command then built the ECO revision from that clean base, and gave R18's
+ECO database byte for byte and the same verdict, SIGNOFF OPEN.
 
 The ECO revision (runs/R15_eco_revision.rst, runs/R18_eco_split.rst) is
 routed clean: the ECO round on a copy of R14's final database, then the
@@ -53,6 +53,23 @@ sdc check. The own check `data_transition` (`make data-transition`, with
 the clock network's pins set apart) stands in for the data pins: none over
 85 ps at SS, TT or FF on R18's database. Figures name their run, and records
 are in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is commit def6516, tagged `v1.0`, on which run R17 made both
+revisions from a clean checkout (runs/R17_clean_signoff.rst): the base part
+of `make signoff` ran at 0bc6252, whose flow inputs def6516 keeps unchanged,
+and `make signoff-eco` at def6516. `signoff run --release` (signoff 1.6d)
+on that build:
+
+| Revision | Configuration | Release run | Verdict |
+|---|---|---|---|
+| base | `signoff/glaslyn_prf.toml` | R17, 29 checks passed | **SIGNOFF PASS**: signed off |
+| ECO | `signoff/glaslyn_prf_eco.toml` | R17, 29 checks passed, electrical failed | **SIGNOFF FAIL: not signed off**. Its one failing item, two pins of the frozen clock tree at SS held to the 85 ps data limit (87.0, 86.1 ps), stands in signoff/pending as a `tool:` row; the own check `data_transition` finds no data pin over 85 ps |
+
+So release 1.0 delivers a signed-off base revision and an ECO revision that
+is not signed off, on the open item above. Both revisions' views
+(`make views`) were built from the same clean checkout.
 
 ## Targets
 

@@ -15,6 +15,7 @@ all: close
 include flow/flow.mk
 include flow/views.mk
 include eco/eco.mk
+include speed/speed.mk
 include model/model.mk
 include scripts/own_checks.mk
 

@@ -18,6 +18,13 @@ FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 HELD_STAGES  ?=
 
+# A speed grade gives the flow its own settings and files (speed/speed.mk).
+# Both join its stages' keys, and both are empty for the base revision.
+GRADE_ORFS_ARGS ?=
+GRADE_SYNTH_INPUTS ?=
+GRADE_PLACE_INPUTS ?=
+GRADE_CTS_INPUTS ?=
+
 # A diagnostic run can stop detailed routing after this iteration (from 0), to reach
 # a GDS and a whole sign-off run while routing is not yet clean
 FLOW_ROUTE_END_ITERATION ?=
@@ -58,21 +65,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(FLOW_THREADS) \
          $(if $(FLOW_ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION)) \
-         VERILOG_FILES="$(FLOW_SOURCES)"
+         VERILOG_FILES="$(FLOW_SOURCES)" \
+         $(GRADE_ORFS_ARGS)
 
 # -----------------------------------------------------------------------------
 # Stage inputs
 # -----------------------------------------------------------------------------
 
-SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc constraints/glaslyn_prf_flow.sdc
+SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc constraints/glaslyn_prf_flow.sdc $(GRADE_SYNTH_INPUTS)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS     = flow/result_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS       = flow/cts_pre.tcl flow/cts.tcl
+PLACE_INPUTS     = flow/result_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl $(GRADE_PLACE_INPUTS)
+CTS_INPUTS       = flow/cts_pre.tcl flow/cts.tcl $(GRADE_CTS_INPUTS)
 ROUTE_INPUTS     = flow/route_pre.tcl
 FINAL_INPUTS     = flow/final.tcl
 
-SYNTH_SETTINGS   = $(DONT_USE_SYNTH) $(HELD_STAGES)
-PNR_SETTINGS     = $(DONT_USE_PNR)
+SYNTH_SETTINGS   = $(DONT_USE_SYNTH) $(HELD_STAGES)$(if $(GRADE_ORFS_ARGS), $(GRADE_ORFS_ARGS))
+PNR_SETTINGS     = $(DONT_USE_PNR)$(if $(GRADE_ORFS_ARGS), $(GRADE_ORFS_ARGS))
 
 comma := ,
 
@@ -277,7 +285,7 @@ $(FLOW_WORK)/objects/held_stages_%/prf_pkg.sv: rtl/prf_pkg.sv
 # Reports and checks
 # -----------------------------------------------------------------------------
 
-.PHONY: synth-sizes place-report check-floorplan layout-picture
+.PHONY: synth-sizes place-report class-report check-floorplan layout-picture
 
 # First synthesis at each accepted HELD_STAGES, one variant each
 synth-sizes:
@@ -295,6 +303,18 @@ synth-sizes:
 place-report: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_report run
+
+# Setup slack and logic delay of each path class on a stage's database, with
+# placement parasitics or the SPEF given
+CLASS_STAGE ?= 3_place
+CLASS_SPEF  ?=
+CLASS_RPT    = $(FLOW_WORK)/reports/asap7/glaslyn_prf/$(FLOW_VARIANT)/$(CLASS_STAGE)_classes.rpt
+
+class-report:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" RUN_SCRIPT=$(CURDIR)/flow/report_classes.tcl \
+	  CLASS_ODB=$(CLASS_STAGE).odb CLASS_SDC=$(CLASS_STAGE).sdc CLASS_SPEF=$(CLASS_SPEF) \
+	  CLASS_REPORT=$(CLASS_RPT) RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes run
+	@cat $(CLASS_RPT)
 
 check-floorplan: place
 	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOW_RUNS)/3_place.odb --config flow/config.mk

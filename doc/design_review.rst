@@ -272,3 +272,95 @@ One fault was found.
        +5.0 ps hold at FF; the worst hold paths at SS and TT start at
        ``res_data`` bits, +14.1 and +9.8 ps)
 
+
+5. Review of the speed grade
+============================
+
+Section 10 of the design specification (the 1,067 MHz speed grade, with its
+arbiter change) was checked against the statement of work and the grade's
+change request by one reviewer who had no part in it. The reviewer
+recomputed the port delays and every path budget at 937.5 ps and found them
+right, and worked grants through the arbiter change against the base's
+selection order: for ops 0 and 2 granted and op 1 denied, both take op 3's
+guess for combination 101. A random run of 400,000 cycles (43,561 with a
+denial) compared the two arbiters' grants, port selects, read enables and
+read addresses without a mismatch. The 70 spare groups of 630 cells were
+found to meet the request. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - With every cell SLVT the issue cycle reads -48.9 ps and the
+       request-to-address cycle -0.4 ps on R20's tree. The request
+       registers end the one and start the other, so the two miss by about
+       49 ps together, and the plan named nothing that closes them.
+     - Serious
+     - DS 10.4 states that the grade misses setup as planned, that the miss
+       stands in signoff/pending, and that the next step must take about
+       60 ps out of the two cycles, with the tag pins' buffering (about
+       75 ps) as the candidate.
+     - Open: run R20, tree stage (-52.8 ps at SS); the pending row of the
+       grade's setup
+   * - G2
+     - The table of what closes each miss named SLVT for the
+       request-to-address class and for ``res_tag``, whose all-SLVT bounds
+       are -0.4 and -8.5 ps.
+     - Serious
+     - DS 10.2 marks both open. Only the far ``res_data`` branch and ``ren_``
+       are shown to close by threshold swaps (+67.8 and +158.6 ps).
+     - Run R20, tree stage with every cell SLVT
+   * - G3
+     - The idle budget took the block's total power, macros included (R17's
+       124.2 mW), as the standard-cell full load. With R17's standard-cell
+       figures (30.89 mW full load, 4.05 mW idle) scaled to 1,067 MHz and
+       0.2 mW of SLVT leakage, the idle share is about 13.6%, not 13.3%.
+     - Moderate
+     - DS 10.6 gives the budget for standard cells alone.
+     - Planned: the idle power check on the grade's routed database
+   * - G4
+     - At 10 ps of hold uncertainty a macro input needs 125 ps at FF. The
+       base's rule that far ``res_data`` branches beyond about 100 um need no
+       hold cells fails, since their wire and two buffers take about 110 ps,
+       and three HB1xp67 (57 ps) cover only 55 ps at flop inputs.
+     - Moderate
+     - DS 10.7 gives the grade's hold table (up to 4 cells on a far branch,
+       3 on near captures, about 4,700 in all) and charges far-branch hold
+       cells to its setup budget.
+     - Planned: hold at SS, TT and FF on the grade's routed database
+   * - G5
+     - The plan left the IR load of the grade unstated, so it still read
+       2.5 mW per macro where the grade's limit is 2.86 mW.
+     - Moderate
+     - DS 10.8 states 2.86 mW per macro and the grade's own workload, with
+       an estimate of about 2.6% on VDD.
+     - Planned: the ir check of the grade's sign-off run
+   * - G6
+     - DS 10.5 set a clock-pin target at SS only. The grade's tree is new and
+       the base's read 57.9 ps at TT against 60 ps.
+     - Minor
+     - DS 10.5 states the 60 ps target at TT and the 85 ps cap at every
+       corner.
+     - Planned: the clocks and electrical checks of the grade's sign-off run
+   * - G7
+     - Wording: the issue cycle and the far branch were called known risks
+       of the requirements, the leaf gate row showed the ``res_tag_valid``
+       budget for a path from an ``iss_`` pin, and DS 10.4 gave about 400 ps
+       for a path that DS 10.2 budgets at 371 ps.
+     - Minor
+     - DS 10.2 and 10.4 corrected.
+     - None needed
+   * - G8
+     - DS 10.3 described the base's selection as a ripple of six
+       multiplexers, each selected by the grant of the op before. In the
+       base, level *k* of each op's tree is selected by op *k*'s grant, and
+       the serial chain through ops 0 to 4 is five levels deep.
+     - Minor
+     - DS 10.3 corrected.
+     - ``make arbiter-equiv`` (2,593 points proven)

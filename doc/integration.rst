@@ -277,10 +277,52 @@ items below, which the SoC must take from elsewhere or do without.
   the mean arrival, chosen at TT. They name inner pins, so they serve only with
   the block's own netlist and parasitics.
 
-12. Release
+12. Speed grade at 1,067 MHz
+============================
+
+The speed grade is the same block with ``core_clk`` at 937.5 ps (1,066.625 MHz,
+locked 1:8 to the 8,533 MT/s data rate), built by ``make speed`` as a flow
+variant of its own. It keeps the function at every port, the pins, the die
+and the macros of the base revision, so that it takes the base revision's
+place in the core, and its port budgets keep their share of the period
+(plan, section 10.1). It is timed with 10 ps of hold uncertainty and a
+transition limit of 85 ps, on the clock network as well. Its arbiter carries
+a change that resolves the two-read grants at once, proven equivalent to the
+base's (plan, section 10.3).
+
+The grade is not built to its final database yet, so it has no views and no
+sign-off run. Its issue cycle misses by about 50 ps after the tree in run R20
+(plan, section 10.4), and its figures stand in the run records.
+
+12.1 Spare gates
+----------------
+
+The grade carries 70 spare groups of nine cells each (630 cells), for a fix
+in metal alone after tape-out. A group holds one INVx2, BUFx4, NAND2x1,
+NOR2x1, AOI22x1, OAI22x1, AND2x2 and XOR2x1 (LVT) and one TIELOx1 that holds
+every input of the group low. Every output is open, and no group holds a
+flop. Forty groups stand on an even grid of 8 by 5 over the core, 18 beside
+the port registers of the four edges (5 north, 8 south, 3 west, 2 east) and
+12 among the arbiter's registers. The instances are named
+``spare_GROUP_CELL`` (``spare_12_NAND2x1``, with ``spare_12_tie`` and the net
+``spare_12_low``), and the flow's log lists each group's site
+(``FLW-0063``).
+
+A metal-only change picks the nearest group with the gates it needs, takes
+the chosen gates' inputs off ``spare_GROUP_low`` and connects them, and their
+outputs, to the nets of the fix. Only the wires of those nets and of the tie
+net are routed again, and the base layers stay as they are. The changed
+netlist is then checked for equivalence against the changed RTL and timed
+as before. The groups are marked dont_touch, so no repair or Vt swap of the
+flow changes them.
+
+13. Release
 ===========
 
-Release 1.0 is commit def6516 of the repository, tagged ``v1.0``. Run R17
+A release is identified by the commit on which it was built. A git tag is not
+kept where the repository lands, so none is named here.
+
+Release 1.0 is commit def6516 of the repository. Run R17
 built both revisions on it from a clean checkout with ``make signoff`` (its
 base part at 0bc6252, whose flow inputs are the same), and ``make views``
 wrote their views there. The release runs of sign-off (``signoff run
@@ -290,3 +332,5 @@ SS held to the 85 ps data transition limit (87.0 and 86.1 ps): the ECO
 revision is not signed off. Its data pins are all within 85 ps at SS, TT and
 FF (the project's own data transition check), and its clock-pin slew at TT is
 58.3 ps against 60 ps.
+
+Release 1.1, the speed grade, has not been made.

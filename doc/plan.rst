@@ -712,7 +712,258 @@ Line and branch coverage (at least 90% each) is part of the checks run on
 every landing. The outline of section 3.1 is fixed from the same pass and
 joins the sign-off limits.
 
-10. Open figures
+10. Speed grade at 1,067 MHz
+============================
+
+The speed grade is the same block for the 8,533 MT/s memory bin, with
+``core_clk`` locked 1:8 to that data rate (1,066.625 MHz, 937.54 ps, taken as
+937.5 ps). It keeps the function cycle for cycle at every port, the twelve
+macros, ``HELD_STAGES`` = 1, the pins on their edges and the die of section
+3.1, so that it takes the base revision's place in the core. It tapes out
+after the change order, so hold uncertainty is 10 ps and every pin, the clock
+network's included, must stay within 85 ps of transition at SS, TT and FF.
+``fab_clk`` and scan shift are unchanged. The grade is built as a flow
+variant of its own (``make speed``), and none of its files or settings enter
+the keys of the base or ECO stages.
+
+10.1 Port budgets
+-----------------
+
+The scheduler and the execution lanes run on the faster clock too, so every
+``core_clk`` port keeps its share of the period. The external delays are
+listed below.
+
+=========================  ==========  ===========  ===========
+Ports                      Base (ps)   Share (%)    Grade (ps)
+=========================  ==========  ===========  ===========
+``iss_``, ``core_rst_n``   480         44.81        420.1
+``res_``                   535         49.94        468.2
+``ren_``                   430         40.14        376.4
+``opd_``                   480         44.81        420.1
+``rpl_``                   585         54.61        512.0
+``prd_``                   535         49.94        468.2
+``scan_`` (functional)     428.52      40.00        375.0
+=========================  ==========  ===========  ===========
+
+The AHB-Lite ports keep 1.0 ns. The synchronizer bounds into ``core_clk`` are
+one ``core_clk`` period (937.5 ps) and those into ``fab_clk`` stay at 1 ns.
+
+10.2 Path budgets
+-----------------
+
+The budgets follow the method of section 6.1 with the 937.5 ps period, so the
+register-to-register window is 845.5 ps. They are compared below with the
+worst slack of each path class after the clock tree, at SS with the tree
+stage's own wire estimate (M5 for clock nets), from ``make class-report``.
+The base column is the base revision's flow rebuilt to its tree stage, whose
+stage keys equal those of run R17, at its own 1,071.3 ps. R17's routed
+database is not kept on the build machine, so the tree stage stands in for
+it; the base closed from these figures to +5.2 ps after routing. The R19
+column is the base RTL under the grade's constraints, R20 the grade with the
+arbiter change of section 10.3, and the last column R20's tree with every
+logic cell swapped to SLVT, which bounds what threshold swaps alone can
+reach.
+
+====================================  ======  ======  =======  =======  =========
+Path                                  Budget  Base    R19      R20      R20 SLVT
+====================================  ======  ======  =======  =======  =========
+Request registers to macro address    653     +0.9    -50.9    -45.4    -0.4
+Tag registers to macro write address  653     +421.4  +302.9   +310.5   +358.6
+Macro read data to slot registers     542     +330.4  +190.0   +206.8   +299.2
+Register to register                  671     +379.3  +295.7   +318.8   +488.9
+``iss_`` to their registers           371     -0.1    -78.0    -52.8    -48.9
+``res_tag`` to operand selects        325     -1.5    -36.7    -22.1    -8.5
+``res_data`` near branch              325     +20.1   -17.3    -21.2    +95.2
+``res_data`` far branch to macros     307     +69.4   +2.6     -22.8    +67.8
+``ren_`` to prediction registers      412     +77.2   +6.7     +2.1     +158.6
+Port inputs to leaf clock gates       310     +73.5   +19.6    +22.0    +96.1
+Registers to clock gate enables       505     +40.1   +76.7    +76.2    +138.1
+Operand registers to ``opd_``         305     +290.1  +217.1   +191.1   +229.6
+Replay registers to ``rpl_``          218     +242.8  +151.7   +147.3   +174.6
+Prediction registers to ``prd_``      259     +312.8  +241.7   +244.4   +261.6
+====================================  ======  ======  =======  =======  =========
+
+The budget column is in picoseconds of logic and wire before derate, and the
+slack columns are in picoseconds. The leaf gate row gives the budget of an
+``iss_`` input, where its worst path starts in R19 and R20 (``res_tag_valid``
+has 264 ps). In R20 five classes miss: the arbiter's two cycles (issue to
+request registers, request registers to macro address), the same-cycle
+bypass (``res_tag`` and the near ``res_data`` branch) and the far
+``res_data`` branch. The one-cycle arbiter and the same-cycle bypass are
+known risks of the requirements. ``ren_`` keeps only 2.1 ps, every other
+class at least 22 ps, and the output ports and the read data path over
+140 ps. What is known to close each miss is listed below.
+
+==================================  ==========================================================
+Path                                Closed by
+==================================  ==========================================================
+Request registers to macro address  open: the RTL change of section 10.3 is in R20, and with
+                                    every cell SLVT the class still reads -0.4 ps
+``res_tag`` and near ``res_data``   open: -8.5 ps and +95.2 ps with every cell SLVT, so the
+                                    near branch closes by threshold swaps and ``res_tag``
+                                    needs a gain not yet shown
+Far ``res_data`` branch, ``ren_``   SLVT on the split buffer, repeaters and predictor lookup,
+                                    which reach +67.8 and +158.6 ps with every cell SLVT
+``iss_`` to request registers       open: -48.9 ps with every cell SLVT (section 10.4)
+==================================  ==========================================================
+
+10.3 Arbiter change
+-------------------
+
+Each two-read op is evaluated for every combination of grants of the
+two-read ops ahead of it (section 2.3). The base then picks one result per
+op through a tree of multiplexers in which level *k* is selected by the grant
+of op *k*, so that the grant of op 5 waits on a chain of five multiplexer
+levels through ops 0 to 4. That chain is the long part of the
+request-to-address path. The grade
+instead marks, for each op and each combination, whether every op ahead
+would be granted exactly as the combination assumes. Only the real grants
+pass that test, so each op takes the one result that passes, and all six
+ops are resolved at once by an AND of at most five terms and an AND-OR of
+at most 32. The function is unchanged, so the interface specification holds
+at every port.
+
+The change is a patch (``speed/prf_arbiter.patch``) that make applies to a
+copy of the arbiter for the grade alone. It is covered as listed below.
+
+==================================  ==========================================================
+Check                               Result
+==================================  ==========================================================
+Equivalence with the base arbiter   ``make arbiter-equiv``: 2,593 points (ports and registers
+                                    matched by name) proven by SAT, the guess table left
+                                    unmatched; a copy with one inverted agreement term fails
+Locked testbench                    ``make held-stages-speed``: every run passes at
+                                    ``HELD_STAGES`` 1, 2 and 3 at the grade's period
+Sign-off function checks            bench, coverage and mutants of the grade's configuration
+                                    pass on the patched RTL
+==================================  ==========================================================
+
+At placement the change took the request-to-address class from -70.8 to
+-11.9 ps and the design's setup TNS from -5.8 ns to -0.23 ns (R19 against
+R20). After the tree the two differ by less, because the tree stage's repair
+spent more of its swaps on that class in R19.
+
+10.4 Issue cycle
+----------------
+
+The issue inputs arrive 420.1 ps into the cycle, so the tag compares, the
+one-read test and the denial of section 2.3 have the 371 ps of section 10.2
+before the request registers (390 ps with the data derate). On R20's tree
+the worst such path (``iss_src_tag`` to ``one_grant_q`` of slot 5) has
+456 ps of buffering, wire and logic. About 75 ps of it is the buffering of the
+tag pin's net, which reaches eleven compares across the arbiter, and most of
+its cells are SLVT already, so threshold swaps gained 4 ps there. The
+request-to-address cycle after it has no slack to give, so the clock of the
+request registers cannot be moved later. R20's tree spreads its sinks over
+40 ps at SS on this estimate, but the routed base tree read 69.5 ps at SS
+against the skew limit of 80 ps (R17), so no useful skew is free either.
+
+The request registers end the issue cycle and start the request-to-address
+cycle, so the two misses add. With every cell SLVT they read -48.9 and
+-0.4 ps, about 49 ps over the two cycles, and no move of logic between them
+can close both. As planned, the grade therefore misses setup at SS, and the
+miss stands in signoff/pending. The next step is a change that takes at
+least about 60 ps out of the two cycles together. The candidate is the
+buffering of the tag pins' nets, about 75 ps on R20's worst issue path,
+which feed eleven compares each across the arbiter's width.
+
+10.5 Clock tree
+---------------
+
+The grade builds its own tree with the base's scripts (section 4). The
+base's routed tree has two leaf buffer inputs at 87.0 and 86.1 ps at SS, which
+the grade's 85 ps limit does not allow. Its tree must therefore leave room:
+every clock pin within about 75 ps at SS on the routed database, which the
+closing round can check from its SPEF before the final report, and within
+the 85 ps limit at TT and FF as well. Clock-pin slew at TT must also stay
+within 60 ps, where the base's tree read 57.9 ps (R17). The skew limit of
+80 ps holds over every ``core_clk`` sink, the 24 macro clock pins among
+them.
+
+10.6 Threshold mix and idle power
+---------------------------------
+
+SLVT is held to 32% of the cells and idle standard-cell power to 15% of full
+load, and SLVT leakage counts in both idle and full load. At TT, which the
+power check uses, an AO21x1 leaks 61 pW in RVT, 587 pW in LVT and 5.9 nW in
+SLVT. The budgets are listed below, for standard cells alone.
+
+=======================================  ================  ===============================
+Quantity                                 Budget            Basis
+=======================================  ================  ===============================
+SLVT cells                               up to 32%         about 20,000 of about 64,000
+SLVT leakage at TT                       about 0.2 mW      20,000 cells at about 8 nW
+Full load at 1,067 MHz                   about 35.3 mW     R17's 30.89 mW scaled with the
+                                                           clock (estimate)
+Idle at 1,067 MHz                        about 4.63 mW     R17's 4.05 mW scaled with the
+                                                           clock (estimate)
+Idle share with the SLVT budget spent    about 13.6%       under the 15% limit
+=======================================  ================  ===============================
+
+Dynamic power scales with the clock in both windows, so the idle share stays
+near the base's 13.1%, and the whole SLVT budget adds about half a point.
+Idle would reach 15% only with about 0.8 mW of added leakage, far beyond the
+SLVT limit, so the SLVT limit, not the idle limit, bounds the threshold
+swaps of section 10.2.
+
+10.7 Hold
+---------
+
+Hold is met at SS, TT and FF with 10 ps of uncertainty. The method of section
+6.2 then asks 125 ps after the mean clock at a macro input and 75 ps at a
+flop input. The hold delay planned for each group of pins is listed below,
+with HB1xp67 at about 19 ps at FF.
+
+=========================================  =====  ========  ==========  =========  ============
+Pins                                       Count  Required  Arrival     Shortfall  Hold cells
+=========================================  =====  ========  ==========  =========  ============
+Macro write address and enable             84     125       39          86         5 each
+Macro read address and enable              84     125       over 39     up to 86   up to 5 each
+Macro write data, ``res_data`` far branch  384    125       60 or more  up to 65   up to 4 each
+``res_data`` near branch captures          384    75        20          55         3 each
+Other port inputs captured directly        390    75        20          55         3 each
+=========================================  =====  ========  ==========  =========  ============
+
+Unlike the base's plan, a far branch is not assumed to clear hold by its
+wire alone, since its wire and two buffers take about 110 ps at FF against
+125 ps. Every hold cell on a far branch costs about twice its FF delay in
+setup at SS, out of the far branch's budget in section 10.2. At these counts
+there are at most about 4,700 hold cells, under the 8% limit.
+
+10.8 Power grid
+---------------
+
+The grid is the base's (section 5). The static IR analysis takes 2.86 mW per
+macro, the 2.5 mW of the base scaled with the clock, and the standard-cell
+load of the grade's own workload. Scaled by 1.14, R17's 2.28% on VDD becomes
+about 2.6% against the 3% limit (estimate).
+
+10.9 Spare gates
+----------------
+
+The grade carries 70 groups of spare gates, 630 cells in all (about 1% of the
+standard cells), so that a later fix can be made in metal alone. A group
+holds one each of INVx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AND2x2 and
+XOR2x1 in LVT, with every input held low by one TIELOx1 and every output
+open. No group holds a flop. They are created after global placement
+(``speed/spares.tcl``), marked dont_touch so that repair and the closing
+round leave them alone, and legalized with the other cells. Their sites are
+listed below.
+
+===========================  ======  =======================================================
+Area                         Groups  Site
+===========================  ======  =======================================================
+Whole core                   40      even grid of 8 columns by 5 rows, moved off the macro
+                                     row's keep-out to its nearer edge
+North port registers         5       centroids of equal runs of the ``iss_`` and ``rpl_``
+                                     port registers along the edge
+South port registers         8       the same for ``res_`` and ``opd_``
+West port registers          3       the same for ``ren_`` and ``prd_``
+East port registers          2       the same for ``ahb_``
+Arbiter                      12      centroids of equal runs of the arbiter's registers
+===========================  ======  =======================================================
+
+11. Open figures
 ================
 
 The figures below rest on estimates and are replaced by the run named

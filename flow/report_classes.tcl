@@ -4,6 +4,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLASS_ODB) $::env(CLASS_SDC)
+
+# Clock wires as the tree stage estimates them (cts_pre.tcl)
+set_wire_rc -clock -layer M5
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   read_spef $::env(CLASS_SPEF)
 } else {
@@ -48,7 +51,12 @@ set write_addr  [filter_objs $macro_pins {waddr_in* wen_in}]
 set write_data  [filter_objs $macro_pins {wdata_in*}]
 set read_data   [filter_objs $macro_pins {rdata_out*}]
 set gate_enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
-set flop_data   [get_pins -of_objects [get_cells -filter "is_sequential == 1 && ref_name !~ ICG*" *] -filter "direction == input && lib_pin_name =~ D"]
+set flop_data   {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_64x64"} {
+    lappend flop_data $pin
+  }
+}
 
 set classes [list \
   "request registers to macro read address" [list -to $read_addr] \
@@ -58,7 +66,7 @@ set classes [list \
   "res_tag to operand registers" [list -from [get_ports res_tag*] -to $flop_data] \
   "res_data near branch to registers" [list -from [get_ports res_data*] -to $flop_data] \
   "res_data far branch to macro write data" [list -from [get_ports res_data*] -to $write_data] \
-  "iss_ and core_rst_n to registers" [list -from [get_ports {iss_* core_rst_n}] -to $flop_data] \
+  "iss_ to registers" [list -from [get_ports iss_*] -to $flop_data] \
   "ren_ to registers" [list -from [get_ports ren_*] -to $flop_data] \
   "port inputs to clock gate enables" [list -from [all_inputs] -to $gate_enable] \
   "registers to clock gate enables" [list -from [all_registers -clock_pins] -to $gate_enable] \

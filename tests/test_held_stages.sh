@@ -6,12 +6,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD=build/held_stages
+BUILD=${HELD_BUILD:-build/held_stages}
 RUNS=("+test=workload" "+test=random +seed=1" "+test=random +seed=5" "+test=replay"
       "+test=edges" "+test=core_reset" "+test=fab_reset" "+test=ahb")
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 THREADS=${THREADS:-4}
-RTL=$(ls rtl/*.sv | grep -v '/prf_pkg.sv$')
+RTL=${HELD_RTL:-$(ls rtl/*.sv | grep -v '/prf_pkg.sv$')}
+PERIOD_NS=${HELD_PERIOD_NS:-1.0713}
 failed=0
 
 if ! command -v verilator >/dev/null || [ ! -f "$STDCELL" ]; then
@@ -46,7 +47,7 @@ for held in 1 2 3; do
     name=$(echo "$run" | tr -d '+' | tr ' =' ',-')
     log=$dir/$name.log
     # shellcheck disable=SC2086
-    timeout 120 "$dir/obj/sim" $run +period_ns=1.0713 > "$log" 2>&1
+    timeout 120 "$dir/obj/sim" $run +period_ns=$PERIOD_NS > "$log" 2>&1
     # Verilator's own report follows the bench's last line
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

@@ -56,7 +56,8 @@ are in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit def6516, tagged `v1.0`, on which run R17 made both
+A release is identified by its commit, since a git tag does not reach the
+repository where it lands. Release 1.0 is commit def6516, on which run R17 made both
 revisions from a clean checkout (runs/R17_clean_signoff.rst): the base part
 of `make signoff` ran at 0bc6252, whose flow inputs def6516 keeps unchanged,
 and `make signoff-eco` at def6516. `signoff run --release` (signoff 1.6d)
@@ -70,6 +71,28 @@ on that build:
 So release 1.0 delivers a signed-off base revision and an ECO revision that
 is not signed off, on the open item above. Both revisions' views
 (`make views`) were built from the same clean checkout.
+
+## Speed grade at 1,067 MHz
+
+The speed grade is the same block with `core_clk` at 937.5 ps (1,066.625 MHz,
+locked 1:8 to the 8,533 MT/s data rate), the same pins and die, and the next
+stepping's rules from the start (10 ps hold uncertainty, 85 ps transition on
+every pin). It is built by `make speed` as a flow variant of its own and
+judged by `signoff/glaslyn_prf_1067.toml` on the locked limits
+`signoff/glaslyn_prf_1067.limits.toml` (plan, section 10). **It is not signed
+off, and release 1.1 has not been made.** Its arbiter resolves the two-read
+grants at once instead of by a ripple (`speed/prf_arbiter.patch`, applied to
+a copy), proven equivalent to the base's by `make arbiter-equiv`, and it
+carries 630 spare gates in 70 groups. On the patched RTL the grade's
+testbench, coverage and mutant checks pass, and the locked testbench passes
+at `HELD_STAGES` 1, 2 and 3 (`make held-stages-speed`). After the clock tree
+(run R20) setup misses by 52.8 ps on the issue cycle, 45.4 ps on the
+request-to-address cycle and about 22 ps on the same-cycle bypass. Threshold
+swaps bound the last two near zero, but not the issue cycle (-48.9 ps with
+every cell SLVT), which needs a further change. The grade has not been
+routed. The base and ECO stage keys are unchanged by the grade
+(`scripts/stage_keys.sh` on def6516 and on this work's commits gives the same
+keys for both), so R17's results still describe those two revisions.
 
 ## Targets
 
@@ -87,30 +110,36 @@ check passed but electrical, open on its `tool:` row; runs/signoff.csv holds
 its figures) on the closing round's database of commit 0bc6252's scripts,
 and from the ECO's own checks (`make own-checks-eco` by its parts) there.
 
-| Target | Limit | Base revision | Run | ECO revision |
-|---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) |
-| Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL |
-| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) |
-| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) |
-| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) |
-| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) |
-| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) |
-| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) |
-| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) |
-| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) |
-| Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) |
-| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL |
+The speed grade's column gives what exists before routing: the tree stage
+of run R20 (commit named in runs/R20_arbiter_change.rst) and the function
+checks of its sign-off configuration on the patched RTL. Its limits are those
+of the base but 937.5 ps, 10 ps hold uncertainty, 85 ps transition and 2.86 mW
+per macro.
+
+| Target | Limit | Base revision | Run | ECO revision | 1,067 MHz grade |
+|---|---|---|---|---|---|
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R20 function checks) |
+| Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
+| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,117 with the arbiter change (R20) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-52.8 ps after the tree, open** (R20, not routed) |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | not routed |
+| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | not routed |
+| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | not routed |
+| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | not routed |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | not routed |
+| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | not routed |
+| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 5.6% of 64,472 cells after the tree (R20) |
+| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | not routed |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | not routed |
+| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | not routed |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | not routed |
+| Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | not routed; 50.7% after the tree (R20) |
+| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | not routed |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | not routed |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | not routed; arbiter against the base's proved (R20) |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R20 function checks) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R20 function checks) |
 
 The one surviving mutant inverts the reset value of the clear-counters pulse
 register, which clears counters and lane errors that the same reset has just

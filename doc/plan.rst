@@ -870,9 +870,19 @@ which feed eleven compares each across the arbiter's width.
 10.5 Clock tree
 ---------------
 
-The grade builds its own tree with the base's scripts (section 4). The
-base's routed tree has two leaf buffer inputs at 87.0 and 86.1 ps at SS, which
-the grade's 85 ps limit does not allow. Its tree must therefore leave room:
+The grade builds its own tree with the base's scripts (section 4), which
+balance the branches on the placement estimate of the clock wires (M5). On
+R20's tree the registers' arrivals then spread over 40 ps at SS, but with
+global routing parasitics over 64 ps, and the worst request-to-address path
+of R20 at global routing runs from a register clocked at 470.4 ps to a macro
+clocked at 380.8 ps (36.4 ps of it credited back as common path), for
+-119.8 ps. At 937.5 ps the grade cannot afford that spread, so its next
+attempt balances the branches again on global routing parasitics, with the
+macros no earlier than the arbiter's registers.
+
+The base's routed tree has two leaf buffer inputs at 87.0 and 86.1 ps at SS,
+which the grade's 85 ps limit does not allow. Its tree must therefore leave
+room:
 every clock pin within about 75 ps at SS on the routed database, which the
 closing round can check from its SPEF before the final report, and within
 the 85 ps limit at TT and FF as well. Clock-pin slew at TT must also stay

@@ -6,7 +6,10 @@ Each run of the flow that decided something is listed below, newest last.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps of
 setup uncertainty, and hold at the fast corner, from the flow's own reports.
 Area is standard-cell area without fill or taps. A dash means the stage was
-not reached. Each run has a record of its own in this folder.
+not reached. Each run has a record of its own in this folder. Rows from R19
+on are the 1,067 MHz speed grade, at 937.5 ps with 10 ps of hold
+uncertainty, and its tree and global route rows use the stage's own wire
+estimate of the clock nets and global routing parasitics respectively.
 
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================
 Run   Change                      Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Cells        Area (um2)
@@ -43,4 +46,9 @@ R16   clean checkout, R14's flow  routed        -13.3     -70.2      -2.9       
 R17   clean checkout, sign-off    sign-off      +5.20     0          +5.00      0         0       64,072       7,700.5
 R17   (same) ECO revision         sign-off      +5.03     0          +4.58      --        0       see record   see record
 R18   ECO close, long-net split   sign-off      +5.03     0          +4.58      --        0       see record   see record
+R19   grade 937.5 ps, base RTL    placement     -80.2     -5,801     -30.6      --        --      58,535       7,390
+R19   (same)                      tree          -78.0     -4,264     -0.1       --        --      63,338       7,927
+R20   grade, arbiter change       placement     -28.0     -230       -20.6      --        --      59,190       7,472
+R20   (same)                      tree          -52.8     -3,245     +5.6       --        --      64,472       8,042
+R20   (same)                      global route  -119.8    -16,141    -25.4      0         --      see record   see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -306,8 +306,8 @@ found to meet the request. The faults found are listed below.
        stands in signoff/pending, and that the next step must take about
        60 ps out of the two cycles, with the tag pins' buffering (about
        75 ps) as the candidate.
-     - Open: run R20, tree stage (-52.8 ps at SS); the pending row of the
-       grade's setup
+     - Open: runs R20 and R21, tree stage (-52.8 and -41.1 ps at SS); the
+       pending row of the grade's setup
    * - G2
      - The table of what closes each miss named SLVT for the
        request-to-address class and for ``res_tag``, whose all-SLVT bounds

@@ -760,28 +760,28 @@ stage keys equal those of run R17, at its own 1,071.3 ps. R17's routed
 database is not kept on the build machine, so the tree stage stands in for
 it; the base closed from these figures to +5.2 ps after routing. The R19
 column is the base RTL under the grade's constraints, R20 the grade with the
-arbiter change of section 10.3, and the last column R20's tree with every
-logic cell swapped to SLVT, which bounds what threshold swaps alone can
-reach.
+arbiter change of section 10.3, the next column R20's tree with every logic
+cell swapped to SLVT, which bounds what threshold swaps alone can reach, and
+R21 the grade with the arbiter change and the tree of section 10.5.
 
-====================================  ======  ======  =======  =======  =========
-Path                                  Budget  Base    R19      R20      R20 SLVT
-====================================  ======  ======  =======  =======  =========
-Request registers to macro address    653     +0.9    -50.9    -45.4    -0.4
-Tag registers to macro write address  653     +421.4  +302.9   +310.5   +358.6
-Macro read data to slot registers     542     +330.4  +190.0   +206.8   +299.2
-Register to register                  671     +379.3  +295.7   +318.8   +488.9
-``iss_`` to their registers           371     -0.1    -78.0    -52.8    -48.9
-``res_tag`` to operand selects        325     -1.5    -36.7    -22.1    -8.5
-``res_data`` near branch              325     +20.1   -17.3    -21.2    +95.2
-``res_data`` far branch to macros     307     +69.4   +2.6     -22.8    +67.8
-``ren_`` to prediction registers      412     +77.2   +6.7     +2.1     +158.6
-Port inputs to leaf clock gates       310     +73.5   +19.6    +22.0    +96.1
-Registers to clock gate enables       505     +40.1   +76.7    +76.2    +138.1
-Operand registers to ``opd_``         305     +290.1  +217.1   +191.1   +229.6
-Replay registers to ``rpl_``          218     +242.8  +151.7   +147.3   +174.6
-Prediction registers to ``prd_``      259     +312.8  +241.7   +244.4   +261.6
-====================================  ======  ======  =======  =======  =========
+====================================  ======  ======  =======  =======  =========  =======
+Path                                  Budget  Base    R19      R20      R20 SLVT   R21
+====================================  ======  ======  =======  =======  =========  =======
+Request registers to macro address    653     +0.9    -50.9    -45.4    -0.4       -17.2
+Tag registers to macro write address  653     +421.4  +302.9   +310.5   +358.6     +323.2
+Macro read data to slot registers     542     +330.4  +190.0   +206.8   +299.2     +213.9
+Register to register                  671     +379.3  +295.7   +318.8   +488.9     +316.7
+``iss_`` to their registers           371     -0.1    -78.0    -52.8    -48.9      -41.1
+``res_tag`` to operand selects        325     -1.5    -36.7    -22.1    -8.5       -3.3
+``res_data`` near branch              325     +20.1   -17.3    -21.2    +95.2      +2.2
+``res_data`` far branch to macros     307     +69.4   +2.6     -22.8    +67.8      +5.6
+``ren_`` to prediction registers      412     +77.2   +6.7     +2.1     +158.6     +13.8
+Port inputs to leaf clock gates       310     +73.5   +19.6    +22.0    +96.1      +70.7
+Registers to clock gate enables       505     +40.1   +76.7    +76.2    +138.1     +122.3
+Operand registers to ``opd_``         305     +290.1  +217.1   +191.1   +229.6     +194.8
+Replay registers to ``rpl_``          218     +242.8  +151.7   +147.3   +174.6     +148.9
+Prediction registers to ``prd_``      259     +312.8  +241.7   +244.4   +261.6     +246.9
+====================================  ======  ======  =======  =======  =========  =======
 
 The budget column is in picoseconds of logic and wire before derate, and the
 slack columns are in picoseconds. The leaf gate row gives the budget of an
@@ -792,16 +792,19 @@ bypass (``res_tag`` and the near ``res_data`` branch) and the far
 ``res_data`` branch. The one-cycle arbiter and the same-cycle bypass are
 known risks of the requirements. ``ren_`` keeps only 2.1 ps, every other
 class at least 22 ps, and the output ports and the read data path over
-140 ps. What is known to close each miss is listed below.
+140 ps. In R21 only the request-to-address class (-17.2 ps), the issue
+class (-41.1 ps) and ``res_tag`` (-3.3 ps) still miss after the tree. What
+is known to close each miss is listed below.
 
 ==================================  ==========================================================
 Path                                Closed by
 ==================================  ==========================================================
-Request registers to macro address  open: the RTL change of section 10.3 is in R20, and with
-                                    every cell SLVT the class still reads -0.4 ps
-``res_tag`` and near ``res_data``   open: -8.5 ps and +95.2 ps with every cell SLVT, so the
-                                    near branch closes by threshold swaps and ``res_tag``
-                                    needs a gain not yet shown
+Request registers to macro address  open: -17.2 ps in R21 with the RTL change of section
+                                    10.3 and the LVT tree. On R20's RVT tree every cell SLVT
+                                    gave -0.4 ps, and the bound on R21's tree is not measured
+``res_tag`` and near ``res_data``   open: -3.3 and +2.2 ps in R21. With every cell SLVT R20
+                                    read -8.5 and +95.2 ps, so the near branch closes by
+                                    threshold swaps and ``res_tag`` needs a gain not yet shown
 Far ``res_data`` branch, ``ren_``   SLVT on the split buffer, repeaters and predictor lookup,
                                     which reach +67.8 and +158.6 ps with every cell SLVT
 ``iss_`` to request registers       open: -48.9 ps with every cell SLVT (section 10.4)
@@ -850,7 +853,8 @@ The issue inputs arrive 420.1 ps into the cycle, so the tag compares, the
 one-read test and the denial of section 2.3 have the 371 ps of section 10.2
 before the request registers (390 ps with the data derate). On R20's tree
 the worst such path (``iss_src_tag`` to ``one_grant_q`` of slot 5) has
-456 ps of buffering, wire and logic. About 75 ps of it is the buffering of the
+456 ps of buffering, wire and logic, and on R21's tree, with the LVT tree of
+section 10.5, it misses by 41.1 ps, and by 45.7 ps at global routing. About 75 ps of it is the buffering of the
 tag pin's net, which reaches eleven compares across the arbiter, and most of
 its cells are SLVT already, so threshold swaps gained 4 ps there. The
 request-to-address cycle after it has no slack to give, so the clock of the
@@ -876,9 +880,24 @@ R20's tree the registers' arrivals then spread over 40 ps at SS, but with
 global routing parasitics over 64 ps, and the worst request-to-address path
 of R20 at global routing runs from a register clocked at 470.4 ps to a macro
 clocked at 380.8 ps (36.4 ps of it credited back as common path), for
--119.8 ps. At 937.5 ps the grade cannot afford that spread, so its next
-attempt balances the branches again on global routing parasitics, with the
-macros no earlier than the arbiter's registers.
+-119.8 ps. At 937.5 ps the grade cannot afford that spread. Padding the
+branches again on global routing parasitics (a scratch session of R20) took
+that class to -97.0 ps, but delayed every sink by about 43 ps, which cost
+the port classes up to 28 ps under the 5% derates, so the design's worst
+slack fell to -127.2 ps. What the grade needs is a tree with less insertion
+delay and less spread inside its branches, not more padding.
+
+The grade's tree stage therefore swaps every buffer and clock gate of the
+built tree from RVT to LVT and repairs setup and hold again
+(``speed/cts.tcl``), and its global routing keeps the most critical tenth
+of the nets on the low-resistance layers (``speed/route_pre.tcl``). On R20's
+tree, global routing with the second alone took the request-to-address class
+from -119.8 to -56.8 ps, and with both to -43.5 ps. With both, the issue
+class read -50.8 ps, ``res_tag`` -21.0 ps and the far ``res_data`` branch
+-17.7 ps. In the grade's own run with both (R21) the tree stage repaired
+again after the swap, and global routing, without overflow, read -20.0 ps on
+the request-to-address class, -45.7 ps on the issue class and -15.0 ps or
+better on every other class.
 
 The base's routed tree has two leaf buffer inputs at 87.0 and 86.1 ps at SS,
 which the grade's 85 ps limit does not allow. Its tree must therefore leave

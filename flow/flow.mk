@@ -24,6 +24,7 @@ GRADE_ORFS_ARGS ?=
 GRADE_SYNTH_INPUTS ?=
 GRADE_PLACE_INPUTS ?=
 GRADE_CTS_INPUTS ?=
+GRADE_ROUTE_INPUTS ?=
 
 # A diagnostic run can stop detailed routing after this iteration (from 0), to reach
 # a GDS and a whole sign-off run while routing is not yet clean
@@ -76,7 +77,7 @@ SYNTH_INPUTS     = $(FLOW_RTL) constraints/glaslyn_prf_func.sdc constraints/glas
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = flow/result_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl $(GRADE_PLACE_INPUTS)
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts.tcl $(GRADE_CTS_INPUTS)
-ROUTE_INPUTS     = flow/route_pre.tcl
+ROUTE_INPUTS     = flow/route_pre.tcl $(GRADE_ROUTE_INPUTS)
 FINAL_INPUTS     = flow/final.tcl
 
 SYNTH_SETTINGS   = $(DONT_USE_SYNTH) $(HELD_STAGES)$(if $(GRADE_ORFS_ARGS), $(GRADE_ORFS_ARGS))

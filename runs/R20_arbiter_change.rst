@@ -76,13 +76,67 @@ transition. The flow's repair after global routing took the design from
 improving, so the run was stopped before detailed routing, as the plan asks
 for a run that does not converge. Its database was not kept.
 
+Branches padded on routed parasitics
+------------------------------------
+
+As a diagnostic, the tree's branch padding (as in ``flow/cts.tcl``) was run
+again in a scratch session on global routing parasitics, with the macros'
+branches aimed 20 ps after the latest branch, incremental global routing
+after each pass. Two passes added 842 delay buffers and the branch means
+came within 48.1 ps, but every sink arrived about 43 ps later and the
+registers still spread over 52 ps:
+
+=======================================  ================  ================
+Class (slack at SS, ps)                  Global routing    Padded again
+=======================================  ================  ================
+Request registers to macro read address  -119.8            -97.0
+``iss_`` to registers                    -69.7             -79.2
+``res_tag`` to operand registers         -50.7             -77.8
+``res_data`` far branch                  -65.0             -54.0
+``ren_`` to registers                    -5.1              -33.8
+Design WNS                               -119.8            -127.2
+=======================================  ================  ================
+
+The port classes lose what the added insertion delay costs under the 5%
+derates, since a port path's reference register gets no common path credit,
+and the spread inside the branches is untouched. Padding toward the latest
+branch is therefore no fix. A shorter tree with a smaller spread would be.
+
+Routing for resistance, and an LVT tree
+---------------------------------------
+
+Two more scratch sessions routed R20's tree globally with the flow's
+arguments plus ``-resistance_aware -critical_nets_percentage 10``, the
+second after swapping every clock buffer and clock gate (1,602 cells) from
+RVT to LVT:
+
+=======================================  ==========  ==========  ============
+Class (slack at SS, ps)                  Global      Resistance  Resistance-
+                                         routing     aware       aware, LVT
+                                                                 tree
+=======================================  ==========  ==========  ============
+Request registers to macro read address  -119.8      -56.8       -43.5
+``iss_`` to registers                    -69.7       -60.1       -50.8
+``res_tag`` to operand registers         -50.7       -25.5       -21.0
+``res_data`` near branch                 -16.8       -22.8       -12.0
+``res_data`` far branch                  -65.0       -24.7       -17.7
+``ren_`` to registers                    -5.1        -18.2       -6.2
+Design TNS                               -16,141     -5,599      -3,109
+=======================================  ==========  ==========  ============
+
+The design's worst slack in the last session, -71.7 ps, is a scan output
+(``scan_out[5]``, from ``u_arbiter.gen_slot[3].tag_q[7]``) at 40% of the
+period in the func mode, over a wire from the arbiter to the east edge that
+these sessions did not repair. Both settings are taken into the grade's flow
+(R21).
+
 Outcome
 -------
 
 The arbiter change gains about 60 ps on the request-to-address cycle at
 placement and is kept. The grade still misses after the tree by about 50 ps
 on the issue cycle, and global routing adds a skew between the macros and
-the arbiter's registers that the tree stage does not see. The next attempt
-must balance the tree against routed parasitics, with the macros no earlier
-than the arbiter's registers, and shorten the issue cycle (plan, section
-10.4).
+the arbiter's registers that the tree stage does not see. Padding the
+branches again on routed parasitics does not recover it. A shorter tree
+with a smaller spread and a shorter issue cycle (plan, sections 10.4 and
+10.5) remain untried.

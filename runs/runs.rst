@@ -51,4 +51,6 @@ R19   (same)                      tree          -78.0     -4,264     -0.1       
 R20   grade, arbiter change       placement     -28.0     -230       -20.6      --        --      59,190       7,472
 R20   (same)                      tree          -52.8     -3,245     +5.6       --        --      64,472       8,042
 R20   (same)                      global route  -119.8    -16,141    -25.4      0         --      see record   see record
+R21   LVT tree, routed for R      tree          -41.1     -301       +10.0      --        --      64,478       8,044
+R21   (same)                      global route  -45.7     -998       -5.3       0         --      see record   see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

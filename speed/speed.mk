@@ -36,7 +36,9 @@ $(SPEED_ARBITER): rtl/prf_arbiter.sv speed/prf_arbiter.patch
 
 SPEED_ORFS_ARGS = GLASLYN_FUNC_SDC=$(CURDIR)/$(SPEED_FUNC_SDC) \
                   ABC_CLOCK_PERIOD_IN_PS=$(SPEED_ABC_PERIOD) \
-                  POST_GLOBAL_PLACE_TCL=$(CURDIR)/speed/global_place.tcl
+                  POST_GLOBAL_PLACE_TCL=$(CURDIR)/speed/global_place.tcl \
+                  POST_CTS_TCL=$(CURDIR)/speed/cts.tcl \
+                  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/speed/route_pre.tcl
 
 # The closing round reads the grade's functional SDC through the base flow
 # SDC, trims to 85 ps and splits long nets, as the ECO revision's does
@@ -45,6 +47,8 @@ SPEED_ARGS = FLOW_VARIANT=$(SPEED_VARIANT) \
              GRADE_ORFS_ARGS="$(strip $(SPEED_ORFS_ARGS))" \
              GRADE_SYNTH_INPUTS="$(SPEED_FUNC_SDC) $(SPEED_SHIFT_SDC)" \
              GRADE_PLACE_INPUTS="speed/global_place.tcl speed/spares.tcl" \
+             GRADE_CTS_INPUTS="speed/cts.tcl" \
+             GRADE_ROUTE_INPUTS="speed/route_pre.tcl" \
              REPAIR_FUNC_SDC=$(SPEED_FUNC_SDC) \
              ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1
 

@@ -85,12 +85,17 @@ grants at once instead of by a ripple (`speed/prf_arbiter.patch`, applied to
 a copy), proven equivalent to the base's by `make arbiter-equiv`, and it
 carries 630 spare gates in 70 groups. On the patched RTL the grade's
 testbench, coverage and mutant checks pass, and the locked testbench passes
-at `HELD_STAGES` 1, 2 and 3 (`make held-stages-speed`). After the clock tree
-(run R20) setup misses by 52.8 ps on the issue cycle, 45.4 ps on the
-request-to-address cycle and about 22 ps on the same-cycle bypass. Threshold
-swaps bound the last two near zero, but not the issue cycle (-48.9 ps with
-every cell SLVT), which needs a further change. The grade has not been
-routed. The base and ECO stage keys are unchanged by the grade
+at `HELD_STAGES` 1, 2 and 3 (`make held-stages-speed`). Its tree is built
+in LVT and its global routing keeps the most critical nets on low-resistance
+layers. Three attempts have missed setup at SS: threshold swaps and sizing
+on the base RTL (run R19, -78.0 ps after the tree), the arbiter change
+(R20, -52.8 ps) and the LVT tree with resistance-aware routing (R21,
+-41.1 ps after the tree, -45.7 ps at global routing, TNS -1.0 ns). In R21
+the miss is the issue cycle, from the `iss_src_tag` pins through the tag
+compares and the one-read denial to the request registers, which no
+threshold swap reaches (-48.9 ps with every cell SLVT on R20's tree); every
+other class is within 20 ps. The miss stands in signoff/pending, and the
+grade has not been routed in detail. The base and ECO stage keys are unchanged by the grade
 (`scripts/stage_keys.sh` on def6516 and on this work's commits gives the same
 keys for both), so R17's results still describe those two revisions.
 
@@ -111,8 +116,9 @@ its figures) on the closing round's database of commit 0bc6252's scripts,
 and from the ECO's own checks (`make own-checks-eco` by its parts) there.
 
 The speed grade's column gives what exists before routing: the tree stage
-of run R20 (commit named in runs/R20_arbiter_change.rst) and the function
-checks of its sign-off configuration on the patched RTL. Its limits are those
+and global routing of run R21 (runs/R21_lvt_tree.rst), the arbiter checks
+of R20 and the function checks of its sign-off configuration on the patched
+RTL, all at commit e39a266's RTL and that record's flow. Its limits are those
 of the base but 937.5 ps, 10 ps hold uncertainty, 85 ps transition and 2.86 mW
 per macro.
 
@@ -121,20 +127,20 @@ per macro.
 | Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R20 function checks) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
 | Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,117 with the arbiter change (R20) |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-52.8 ps after the tree, open** (R20, not routed) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-41.1 ps after the tree, -45.7 ps at global routing, open** (R21, not routed) |
 | Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | not routed |
 | Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | not routed |
 | Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | not routed |
 | Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | not routed |
 | Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | not routed |
 | Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | not routed |
-| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 5.6% of 64,472 cells after the tree (R20) |
+| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 6.1% of 64,478 cells after the tree (R21) |
 | Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | not routed |
 | Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | not routed |
 | Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | not routed |
 | Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | not routed |
 | Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | not routed; 50.7% after the tree (R20) |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | not routed; 50.7% after the tree (R21) |
 | Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | not routed |
 | DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | not routed |
 | Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | not routed; arbiter against the base's proved (R20) |

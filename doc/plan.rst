@@ -807,7 +807,9 @@ Request registers to macro address  open: -17.2 ps in R21 with the RTL change of
                                     threshold swaps and ``res_tag`` needs a gain not yet shown
 Far ``res_data`` branch, ``ren_``   SLVT on the split buffer, repeaters and predictor lookup,
                                     which reach +67.8 and +158.6 ps with every cell SLVT
-``iss_`` to request registers       open: -48.9 ps with every cell SLVT (section 10.4)
+``iss_`` to request registers       open: -48.9 ps with every cell SLVT on R20's tree; the
+                                    lag of section 10.4 takes it to -16.1 ps after the tree
+                                    and -24.8 ps at global routing (R22)
 ==================================  ==========================================================
 
 10.3 Arbiter change
@@ -858,18 +860,25 @@ section 10.5, it misses by 41.1 ps, and by 45.7 ps at global routing. About 75 p
 tag pin's net, which reaches eleven compares across the arbiter, and most of
 its cells are SLVT already, so threshold swaps gained 4 ps there. The
 request-to-address cycle after it has no slack to give, so the clock of the
-request registers cannot be moved later. R20's tree spreads its sinks over
-40 ps at SS on this estimate, but the routed base tree read 69.5 ps at SS
-against the skew limit of 80 ps (R17), so no useful skew is free either.
+request registers cannot be moved later on an RVT tree. R20's tree spreads
+its sinks over 40 ps at SS on this estimate, but the routed base tree read
+69.5 ps at SS against the skew limit of 80 ps (R17), so no useful skew is
+free there. The LVT tree of section 10.5 spreads its sinks over 38.6 ps at
+global routing (R21), which leaves room for it.
 
 The request registers end the issue cycle and start the request-to-address
 cycle, so the two misses add. With every cell SLVT they read -48.9 and
 -0.4 ps, about 49 ps over the two cycles, and no move of logic between them
 can close both. As planned, the grade therefore misses setup at SS, and the
-miss stands in signoff/pending. The next step is a change that takes at
-least about 60 ps out of the two cycles together. The candidate is the
-buffering of the tag pins' nets, about 75 ps on R20's worst issue path,
-which feed eleven compares each across the arbiter's width.
+miss stands in signoff/pending. On the LVT tree the grade therefore clocks
+the arbiter's issue gates and the macro clock buffers about 30 ps late
+(``speed/cts.tcl``). The issue cycle gains the lag, the request-to-address
+cycle keeps its slack because both its ends lag, and the macros' read cycle,
+with about 190 ps to spare, gives it up. In R22 this took the issue class to
+-16.1 ps after the tree and -24.8 ps at global routing, where every other
+class was within 18 ps. The buffering of the tag pins' nets, about 75 ps on
+R20's worst issue path, remains the candidate if the routed grade still
+misses there.
 
 10.5 Clock tree
 ---------------

@@ -1,0 +1,74 @@
+====================================================================
+R22: the speed grade with its issue gates and macros clocked late
+====================================================================
+
+R22 adds one step to the grade's tree stage (a48a962): after the LVT swap of
+R21, the arbiter's issue gates and the twelve macro clock buffers are
+clocked about 30 ps late, each behind LVT delay buffers, and setup and hold
+are repaired again (``speed/cts.tcl``). The issue cycle ends at the issue
+gates' registers, so it gains the lag. The request-to-address cycle starts
+there and ends at the macros, which lag by the same amount, so it keeps its
+slack, and the macros' read cycle, which had over 190 ps, gives it up.
+
+Cause
+-----
+
+R21's global routing left the issue cycle at -45.7 ps, every other class
+within 20 ps, and the LVT tree's sinks spread over 38.6 ps at SS (301.2 to
+339.8 ps of late arrival), against the 80 ps skew limit. The arbiter's
+registers (303.1 to 333.1 ps) and the macros (310.2 to 331.4 ps) sat inside
+that spread, so a lag of about 30 ps keeps the spread near 70 ps.
+
+Run
+---
+
+``make speed-cts FLOW_THREADS=12`` kept synthesis to placement and rebuilt
+the tree in 1,246 s:
+
+.. code-block:: text
+
+   [INFO FLW-0066] 1602 clock cells swapped to LVT
+   [INFO FLW-0067] 69 issue gates and macro clock buffers clocked late by 138 delay buffers
+
+The 69 targets are 57 issue gates (with their clones) and 12 macro clock
+buffers, each now behind two BUFx2 (LVT). The classes, at SS in ps:
+
+=======================================  ==========  ==========  ==========  ============
+Class                                    R21 tree    R22 tree    R21 global  R22 global
+                                                                 routing     routing
+=======================================  ==========  ==========  ==========  ============
+Request registers to macro read address  -17.2       -2.4        -20.0       -17.4
+``iss_`` to registers                    -41.1       -16.1       -45.7       -24.8
+``res_tag`` to operand registers         -3.3        -3.4        -8.1        -6.3
+``res_data`` near branch                 +2.2        -3.4        -5.9        -13.2
+``res_data`` far branch                  +5.6        +5.4        -15.0       -8.6
+``ren_`` to registers                    +13.8       +10.4       -5.0        -10.2
+Macro read data to registers             +213.9      +171.6      +194.1      +94.0
+Design WNS                               -41.1       -16.1       -45.7       -41.1
+Design TNS                               -301        -162        -998        -1,318
+=======================================  ==========  ==========  ==========  ============
+
+At global routing (scratch session, before any repair, no overflow) the
+design's worst endpoints are scan outputs in the func mode, at 40% of the
+period from chain ends in the north band to the east edge:
+
+.. code-block:: text
+
+   scan_out[4] (output)                  853.38  894.49  -41.11 (VIOLATED)
+   scan_out[2] (output)                  853.38  885.44  -32.06 (VIOLATED)
+   u_replay.gen_read_slot[3].written_q[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1175.34 1204.72  -29.38 (VIOLATED)
+   scan_out[3] (output)                  853.38  882.69  -29.31 (VIOLATED)
+   u_arbiter.gen_slot[4].bank_two_q[0]$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_R) 1190.40 1215.23  -24.82 (VIOLATED)
+
+Those scan outputs are single long wires from a flop's output that the
+flow's repair after global routing buffers, not logic.
+
+Outcome
+-------
+
+The lag takes the issue cycle from -41.1 to -16.1 ps after the tree, and
+every class is within 25 ps at global routing, so the grade is routed in
+detail from this tree (``make speed-route FLOW_THREADS=14``, started at
+a48a962). Its figures after routing, the closing round, the skew over every
+sink and the hold cost of the lag at the issue registers and the macro
+inputs are not known yet.

@@ -291,9 +291,8 @@ a change that resolves the two-read grants at once, proven equivalent to the
 base's (plan, section 10.3).
 
 The grade is not built to its final database yet, so it has no views and no
-sign-off run. Its issue cycle misses by 41.1 ps after the tree and 45.7 ps
-at global routing in run R21 (plan, section 10.4), and its figures stand in
-the run records.
+sign-off run. After the tree its issue cycle misses by 16.1 ps in run R22
+(plan, section 10.4), and its figures stand in the run records.
 
 12.1 Spare gates
 ----------------

@@ -53,4 +53,6 @@ R20   (same)                      tree          -52.8     -3,245     +5.6       
 R20   (same)                      global route  -119.8    -16,141    -25.4      0         --      see record   see record
 R21   LVT tree, routed for R      tree          -41.1     -301       +10.0      --        --      64,478       8,044
 R21   (same)                      global route  -45.7     -998       -5.3       0         --      see record   see record
+R22   issue gates, macros late    tree          -16.1     -162       +6.1       --        --      see record   see record
+R22   (same)                      global route  -41.1     -1,318     -2.6       0         --      see record   see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

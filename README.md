@@ -173,11 +173,17 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make repair` | R13's repair stage, kept for comparison and outside `make all`: hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, with every signal net routed again on its kept guide, into the variant `base_repaired` |
 | `make close` | the closing round on the routed database, into the variant `base_closed`, which sign-off judges: hold at FF and at SS (`flow/eco.tcl`), transition by stronger drivers and a few buffers and setup by Vt swaps (`flow/eco_close.tcl`), all from the routed SPEF, then only the nets of new and changed cells routed again, every other cell and wire kept (`flow/eco_route.tcl`) |
 | `make timing-report` | each mode at SS and FF, one corner a session with the SPEF read before the SDC, as sign-off times it |
-| `make signoff` | both revisions: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` |
+| `make signoff` | the base and ECO revisions and the speed grade: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` and `make signoff-speed` |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
 | `make eco` | the ECO revision on a copy of the closed base database, under the ECO's rules (10 ps hold uncertainty, 85 ps transition): the ECO round (hold at FF and SS, transition and setup at SS with hold again, hold again at FF, then only the changed nets routed and a Vt trim) into the variant `eco_round`, then the base's closing round again on that routed database into the variant `eco`, which sign-off judges |
 | `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own checks: scan shift, the physical checks, idle power, data transition with the clock network aside, and the disturbance count |
+| `make speed`, `make speed-STAGE` | the 1,067 MHz speed grade through its closing round, or through one flow stage (`speed-place`, `speed-cts`, `speed-route`), in the variant `speed1067` with the grade's SDCs, patched arbiter, spare gates, LVT tree and resistance-aware routing |
+| `make signoff-speed` | the speed grade, its sign-off run (`signoff/glaslyn_prf_1067.toml`) and its own checks (`make own-checks-speed`: scan shift, four-state, the physical checks and idle power under keys of their own) |
+| `make arbiter-equiv` | the grade's patched arbiter proven equivalent to the base's (Yosys, SAT) |
+| `make held-stages-speed` | the testbench at HELD_STAGES 1, 2 and 3 on the grade's RTL and period |
+| `make class-report` | worst setup slack and logic delay of each path class on one stage's database (`CLASS_STAGE`, default `3_place`) |
+| `scripts/stage_keys.sh COMMIT` | every flow stage key of a commit, computed without running a tool, for comparing two commits |
 | `make views` | the hand-off views of each revision that has a final database, under `build/views/` (integration notes, section 9) |
 
 `build/` may be a link to a cache folder; a clean checkout builds every
@@ -194,6 +200,7 @@ result from committed files.
 | `tests/` | project tests, generated cases (`tests/cases/`) and the macro model |
 | `constraints/` | SDC for the modes func and shift |
 | `eco/` | the ECO revision's make file and its SDC for the modes and the repair stage |
+| `speed/` | the speed grade's make file, SDCs, design description, arbiter patch and its equivalence check, spare gates, tree and routing hooks |
 | `flow/` | ORFS settings and hook scripts |
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |

@@ -876,7 +876,8 @@ the arbiter's issue gates and the macro clock buffers about 30 ps late
 cycle keeps its slack because both its ends lag, and the macros' read cycle,
 with about 190 ps to spare, gives it up. In R22 this took the issue class to
 -16.1 ps after the tree and -24.8 ps at global routing, where every other
-class was within 18 ps. The buffering of the tag pins' nets, about 75 ps on
+class was within 18 ps, and the route stage's repair on global routing
+parasitics left the design at -5.4 ps on three endpoints. The buffering of the tag pins' nets, about 75 ps on
 R20's worst issue path, remains the candidate if the routed grade still
 misses there.
 

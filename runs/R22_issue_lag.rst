@@ -63,12 +63,33 @@ period from chain ends in the north band to the east edge:
 Those scan outputs are single long wires from a flop's output that the
 flow's repair after global routing buffers, not logic.
 
+Routing stage
+-------------
+
+Every class was within 25 ps at global routing, so the grade's route stage
+was started from this tree (``make speed-route FLOW_THREADS=14`` at
+a48a962). Its global routing had no overflow (32.2% of the resources). The
+flow's repair on global routing parasitics then fixed transition and
+capacitance (2,892 buffers in 1,474 nets, +2.5% area) and setup and hold:
+
+.. code-block:: text
+
+       0* |    0 |    0 |    0 |  0 |  0 |  +0.0% | -83.459 | -48601.3 | -4540.2 | 308 | u_replay.gen_select_slot\[4\].fil
+    final |  190 |  482 |  114 |  2 | 99 |  -0.0% |  -5.379 | -42876.7 |   -11.2 |   3 | u_read_xbar.port_address_q\[0\]\[15\]$_DFF_
+   [INFO RSZ-0051] Resized 482 instances: 144 up, 1 up match, 0 down, 337 VT
+    final |    0 |  115 |    0 | +0.1% |  10.011 |   0.000 | u_control.u_event_counters.gen_counter[5].count[17]$_SDFFE_PP0P_/SI
+
+So the grade entered detailed routing at -5.4 ps of setup at SS on three
+endpoints (TNS -11.2 ps), with hold met at its 10 ps margin after 115 hold
+buffers. Detailed routing started at 19:26 and had not ended when this
+record was written.
+
 Outcome
 -------
 
 The lag takes the issue cycle from -41.1 to -16.1 ps after the tree, and
-every class is within 25 ps at global routing, so the grade is routed in
-detail from this tree (``make speed-route FLOW_THREADS=14``, started at
-a48a962). Its figures after routing, the closing round, the skew over every
-sink and the hold cost of the lag at the issue registers and the macro
-inputs are not known yet.
+the route stage's repair on global routing parasitics brings the design to
+-5.4 ps before detailed routing, close enough for the closing round's Vt
+swaps on the routed database. The routed and closed figures, the skew over
+every sink and the hold cost of the lag on the routed database are not known
+yet.

@@ -81,15 +81,26 @@ capacitance (2,892 buffers in 1,474 nets, +2.5% area) and setup and hold:
 
 So the grade entered detailed routing at -5.4 ps of setup at SS on three
 endpoints (TNS -11.2 ps), with hold met at its 10 ps margin after 115 hold
-buffers. Detailed routing started at 19:26 and had not ended when this
-record was written.
+buffers. Detailed routing then went from 23,487 violations at 90% of its
+first pass to 105, 19, 8, 8 and 0 in 26 minutes (peak 26.8 GB), and the
+route stage took 3,570 s in all. ``make speed-final`` (272 s) wrote the
+GDS and its final report, which reads at SS:
+
+.. code-block:: text
+
+   wns max -40.14
+   tns max -3505.76
+   max slew violation count 148
+
+The closing round, which repairs hold, transition and setup on the routed
+SPEF (the base's went from -13.3 to +5.2 ps in R14), has not run on it.
 
 Outcome
 -------
 
 The lag takes the issue cycle from -41.1 to -16.1 ps after the tree, and
 the route stage's repair on global routing parasitics brings the design to
--5.4 ps before detailed routing, close enough for the closing round's Vt
-swaps on the routed database. The routed and closed figures, the skew over
-every sink and the hold cost of the lag on the routed database are not known
-yet.
+-5.4 ps before detailed routing. Detailed routing is clean, and the final
+report reads -40.1 ps with 148 pins over 85 ps, which the closing round must
+now take. The closed figures, the skew over every sink and the hold cost of
+the lag on the routed database are not known yet.

@@ -56,4 +56,5 @@ R21   (same)                      global route  -45.7     -998       -5.3       
 R22   issue gates, macros late    tree          -16.1     -162       +6.1       --        --      see record   see record
 R22   (same)                      global route  -41.1     -1,318     -2.6       0         --      see record   see record
 R22   (same) route stage repair   global route  -5.4      -11.2      +10.0      0         --      see record   see record
+R22   (same) detailed routing     routed        -40.1     -3,506     --         0         0       see record   see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -97,8 +97,9 @@ which no threshold swap reaches (-48.9 ps with every cell SLVT on R20's
 tree). A fourth, R22, clocks the arbiter's issue gates and the macros about
 30 ps late on the LVT tree: -16.1 ps after the tree, and -5.4 ps on three
 endpoints (TNS -11.2 ps) after the route stage's repair on global routing
-parasitics. The grade is being routed in detail from there; until its routed
-and closed figures exist, the setup miss stands in signoff/pending. The base and ECO stage keys are unchanged by the grade
+parasitics. Detailed routing of that database is clean (0 violations), and
+its final report reads -40.1 ps at SS with 148 pins over 85 ps before the
+closing round, which has not run; the setup miss stands in signoff/pending. The base and ECO stage keys are unchanged by the grade
 (`scripts/stage_keys.sh` on def6516 and on this work's commits gives the same
 keys for both), so R17's results still describe those two revisions.
 
@@ -130,7 +131,7 @@ per macro.
 | Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R20 function checks) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
 | Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,117 with the arbiter change (R20) |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-5.4 ps at global routing after repair, open** (R22, not routed in detail) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-40.1 ps routed, before the closing round, open** (R22) |
 | Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | not routed |
 | Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | not routed |
 | Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | not routed |

@@ -132,22 +132,22 @@ per macro.
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
 | Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,117 with the arbiter change (R20) |
 | Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-40.1 ps routed, before the closing round, open** (R22) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | not routed |
-| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | not routed |
-| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | not routed |
-| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | not routed |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | not routed |
-| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | not routed |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | not measured yet on R22's routed database |
+| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | not measured yet on R22's routed database |
+| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | not measured yet on R22's routed database |
+| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | not measured yet on R22's routed database |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | not measured yet on R22's routed database |
+| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | not measured yet on R22's routed database |
 | SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 6.1% of 64,478 cells after the tree (R21) |
-| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | not routed |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | not routed |
-| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | not routed |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | not routed |
+| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | not measured yet on R22's routed database |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | not measured yet on R22's routed database |
+| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | not measured yet on R22's routed database |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | not measured yet on R22's routed database |
 | Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | not routed; 50.7% after the tree (R21) |
-| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | not routed |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | not routed |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | not routed; arbiter against the base's proved (R20) |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | not measured routed; 50.7% after the tree (R21) |
+| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations (R22 route stage) |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | not measured yet on R22's routed database |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | not measured routed; arbiter against the base's proved (R20) |
 | Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R20 function checks) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R20 function checks) |
 

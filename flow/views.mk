@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views.mk: hand-off views of the base and ECO revisions
+# views.mk: hand-off views of the base and ECO revisions and the speed grade
 # -----------------------------------------------------------------------------
 
 VIEWS_BUILD   ?= build/views
@@ -9,24 +9,27 @@ VIEWS_CORNERS := SS TT FF
 # Final database of each revision: the base's is the closing round's
 VIEWS_VARIANT_base := base_closed
 VIEWS_VARIANT_eco  := eco
+VIEWS_VARIANT_speed := speed1067_closed
 
 # Mode SDCs by revision
 VIEWS_SDC_base_func  := constraints/glaslyn_prf_func.sdc
 VIEWS_SDC_base_shift := constraints/glaslyn_prf_shift.sdc
 VIEWS_SDC_eco_func   := eco/constraints/glaslyn_prf_eco_func.sdc
 VIEWS_SDC_eco_shift  := eco/constraints/glaslyn_prf_eco_shift.sdc
+VIEWS_SDC_speed_func  := speed/constraints/glaslyn_prf_1067_func.sdc
+VIEWS_SDC_speed_shift := speed/constraints/glaslyn_prf_1067_shift.sdc
 
-.PHONY: views views-base views-eco views-files
+.PHONY: views views-base views-eco views-speed views-files
 
-views: views-base views-eco
+views: views-base views-eco views-speed
 
 # A revision's views come from its final database as it stands. A missing
 # database is an error here, so that views never start a flow run.
-views-base views-eco: views-%:
+views-base views-eco views-speed: views-%:
 	@for file in 6_final.odb 6_final.gds; do \
 	  test -f $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_VARIANT_$*)/$$file || { \
 	    echo "views: revision $* has no $$file in $(FLOW_WORK)/results/asap7/glaslyn_prf/$(VIEWS_VARIANT_$*)"; \
-	    echo "views: build it first ($(if $(filter eco,$*),make eco,make final))"; exit 1; }; \
+	    echo "views: build it first ($(if $(filter eco,$*),make eco,$(if $(filter speed,$*),make speed,make final)))"; exit 1; }; \
 	done
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j$(VIEWS_THREADS) views-files VIEWS_REVISION=$* || exit 1; \

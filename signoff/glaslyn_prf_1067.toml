@@ -12,9 +12,10 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
-# The grade's closing round (make speed), or another variant with -D variant=NAME
+# The grade's final database (make speed): its two closing rounds, then its
+# critical registers' Vt (speed/flops.tcl). Another variant with -D variant=NAME
 [vars]
-variant = "speed1067_closed"
+variant = "speed1067_registers"
 
 [files]
 synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"

@@ -52,13 +52,74 @@ SPEED_ARGS = FLOW_VARIANT=$(SPEED_VARIANT) \
              REPAIR_FUNC_SDC=$(SPEED_FUNC_SDC) \
              ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1
 
-.PHONY: speed signoff-speed arbiter-equiv held-stages-speed
+.PHONY: speed speed-close2 speed-registers speed-registers-stage signoff-speed arbiter-equiv held-stages-speed
 
 # Any flow stage of the grade, such as make speed-place or make speed-close
 speed-%: $(SPEED_ARBITER)
 	$(MAKE) --no-print-directory $* $(SPEED_ARGS)
 
-speed: speed-close
+# A second closing round on the first one's routed database. The first
+# round's routing of its changed nets came out longer than its estimate from
+# placement, and left 43 pins over 85 ps at SS (R23); this round judges them
+# on that routing's SPEF, so its stronger drivers and halfway repeaters aim at
+# the nets that are really long. Its keys live in the first round's variant,
+# after a start key made from the first round's own.
+SPEED_CLOSED2      = $(SPEED_VARIANT)_closed2
+SPEED_CLOSED_KEYS  = $(FLOW_WORK)/keys/$(SPEED_CLOSED)
+
+speed-close2: speed-close
+	@mkdir -p $(SPEED_CLOSED_KEYS)
+	@sha256sum < $(FLOW_WORK)/keys/$(SPEED_VARIANT)/close.key | cut -c1-64 > $(SPEED_CLOSED_KEYS)/start.key.tmp
+	@mv $(SPEED_CLOSED_KEYS)/start.key.tmp $(SPEED_CLOSED_KEYS)/start.key
+	$(MAKE) --no-print-directory close-stage $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_CLOSED) \
+	  FLOW_RUNS=$(FLOW_WORK)/results/asap7/glaslyn_prf/$(SPEED_CLOSED) \
+	  CLOSE_AFTER=start CLOSE_VARIANT=$(SPEED_CLOSED2)
+
+# The critical registers to a faster Vt on the second round's routed
+# database (speed/flops.tcl), then the closing round's trim and the final
+# report, GDS and a report per corner, in a variant of their own, which
+# sign-off judges. Only masters change, so nothing is routed again. Keyed
+# after the second round.
+SPEED_REGISTERS      = $(SPEED_VARIANT)_registers
+SPEED_REGISTERS_RUNS = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(SPEED_REGISTERS)
+SPEED_CLOSED2_RUNS   = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(SPEED_CLOSED2)
+
+# Registers under 15 ps of setup slack at SS are candidates; on R23's
+# database those were 297, on the paths of every class that missed
+SPEED_FLOPS_GUARD = 15
+
+SPEED_FLOPS_ARGS = $(strip FLOW_VARIANT=$(SPEED_REGISTERS) \
+                   ECO_SOURCE_ODB=$(SPEED_CLOSED2_RUNS)/6_final.odb \
+                   FLOPS_SOURCE_ODB=$(SPEED_CLOSED2_RUNS)/6_1_fill.odb \
+                   ECO_SDC=$(abspath $(REPAIR_SDC)) \
+                   GLASLYN_FUNC_SDC=$(abspath $(SPEED_FUNC_SDC)) \
+                   ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
+                   ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) ECO_SLEW_LIMIT=85 \
+                   FLOPS_GUARD=$(SPEED_FLOPS_GUARD))
+SPEED_FLOPS_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(SPEED_FLOPS_ARGS)
+SPEED_FLOPS_SESSIONS = \
+  $(SPEED_FLOPS_ARGS) RUN_SCRIPT=$(CURDIR)/speed/flops.tcl CORNERS=slow FLOPS_STEP=pick \
+    RUN_LOG_NAME_STEM=6_0_7_registers_pick run && \
+  $(SPEED_FLOPS_ORFS) RUN_SCRIPT=$(CURDIR)/speed/flops.tcl CORNERS=fast FLOPS_STEP=hold \
+    RUN_LOG_NAME_STEM=6_0_8_registers_hold run && \
+  $(SPEED_FLOPS_ORFS) RUN_SCRIPT=$(CURDIR)/speed/flops.tcl CORNERS=slow FLOPS_STEP=apply \
+    RUN_LOG_NAME_STEM=6_0_9_registers_apply run && \
+  $(SPEED_FLOPS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_5_trim run && \
+  $(SPEED_FLOPS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl CORNERS=slow ECO_TRIM_APPLY=1 \
+    RUN_LOG_NAME_STEM=6_0_6_trim_apply run && \
+  $(SPEED_FLOPS_ORFS) do-6_report do-gds && \
+  $(SPEED_FLOPS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=slow ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_slow run && \
+  $(SPEED_FLOPS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=fast ECO_STEP=report RUN_LOG_NAME_STEM=6_2_report_fast run
+
+speed-registers: speed-close2
+	$(MAKE) --no-print-directory speed-registers-stage FLOW_VARIANT=$(SPEED_CLOSED)
+
+speed-registers-stage:
+	@mkdir -p $(SPEED_REGISTERS_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(SPEED_REGISTERS)
+	cp $(SPEED_CLOSED2_RUNS)/1_2_yosys.v $(SPEED_CLOSED2_RUNS)/6_1_fill.sdc $(SPEED_REGISTERS_RUNS)/
+	$(call flow_stage,registers,close,speed/flops.tcl flow/eco_trim.tcl flow/eco.tcl $(SPEED_FUNC_SDC) $(REPAIR_SDC),Repair,$(PNR_SETTINGS) $(SPEED_FLOPS_ARGS),$(SPEED_FLOPS_SESSIONS),$(DONT_USE_PNR))
+
+speed: speed-registers
 
 # Sign-off of the grade, then its own checks
 signoff-speed: speed

@@ -1002,6 +1002,61 @@ East port registers          2       the same for ``ahb_``
 Arbiter                      12      centroids of equal runs of the arbiter's registers
 ===========================  ======  =======================================================
 
+10.10 Closure on the routed database
+------------------------------------
+
+R22's routed database (section 10.4) goes through three steps, each on the
+last one's routed result, and ``make speed`` runs all of them:
+
+- the base's closing round (``make close`` in the README: hold at FF and
+  SS, transition, setup by Vt swaps, routing of the changed nets only, a Vt
+  trim), with the grade's SDC and an 85 ps limit;
+- the same round a second time, whose transition step then judges the nets
+  that the first one's routing made longer than its estimate;
+- the critical registers to a faster Vt (``speed/flops.tcl``): every RVT
+  register with a pin under 15 ps of setup slack at SS goes to SLVT, then
+  steps back to LVT and RVT, pass by pass, wherever one of its pins has
+  under 5 ps of hold slack at FF, followed by the round's Vt trim. The
+  cells between those registers are SLVT already, and the registers were
+  RVT scan flops (109 ps from clock to output, 28 ps of setup at SS).
+
+=====================================  ========  =========  ================
+Step (run)                             WNS (ps)  TNS (ps)   Pins over 85 ps
+=====================================  ========  =========  ================
+Final report of the routed tree (R22)  -40.1     -3,506     148
+First closing round (R23)              -22.2     -82.2      43
+Second closing round (R24)             -23.2     -151.3     4
+Registers' Vt (R24)                    -12.5     -46.1      4
+=====================================  ========  =========  ================
+
+Figures at SS from each step's own extraction; R23's and R24's whole
+sign-off runs are in their records.
+
+R23's sign-off run adds a bound that section 10.4 did not have: the port
+skew limit holds the registers on port paths within 5% of the period
+(46.9 ps) of their mean clock arrival, at every corner. R22's issue lag (two
+LVT BUFx2, about 43 ps at SS) puts 32 issue registers up to 61.1 ps after
+the mean at SS (TT 42.7 and FF 33.3 ps pass), and the own skew check reads
+86.3 ps at SS over every sink against 80. Read by gate on R23's database,
+the issue gates whose registers arrive over the bound fall in two groups:
+
+- the slots' main gates (354 to 374 ps, against a mean of 296 ps) and the
+  ``tag_q`` clones (up to 383 ps) drive registers with over 90 ps of setup
+  slack at their inputs, so they can be clocked earlier at no cost, and
+  the paths they launch gain;
+- the compare registers of the later slots (``bank_equal_q`` and
+  ``equal_q``, 340 to 355 ps) both end the issue cycle and start the
+  request-to-address cycle with slack near zero or negative on each side
+  (slot 5's ``bank_equal_q[4]``: -11.2 ps in and -20.3 ps out), so that
+  they can move neither way, and bringing them within the bound costs the
+  issue cycle up to 12 ps more.
+
+So clock skew cannot carry the issue cycle further, and what is left of the
+miss (section 10.4) must come out of the cycle's logic and wires. The
+candidate remains the tag pins' input buffering, about 75 ps on R20's worst
+issue path, for example by copies of the tag compares placed near the north
+pins; it has not been tried.
+
 11. Open figures
 ================
 

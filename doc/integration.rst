@@ -190,8 +190,9 @@ project's scan shift simulation flushes all nine.
 =================
 
 ``make views`` writes the views of each revision from its final database, the
-base revision into ``build/views/base/`` and the ECO revision into
-``build/views/eco/``. A revision whose final database does not exist stops the
+base revision into ``build/views/base/``, the ECO revision into
+``build/views/eco/`` and the 1,067 MHz speed grade into ``build/views/speed/``
+(``make views-base``, ``views-eco`` and ``views-speed`` write one each). A revision whose final database does not exist stops the
 target with an error, and no flow stage is run for it. The files are listed
 below.
 
@@ -224,23 +225,29 @@ files stand without the project's scripts. The ECO revision's SDC files carry
 
 The views of R14's final database (base revision) were written by
 ``make views-base`` with three sessions side by side on one thread each, in
-476 s, and those of R18's final database (ECO revision) by ``make views-eco
--j 3`` in 249 s. Their sizes are listed below.
+476 s, those of R18's final database (ECO revision) by ``make views-eco
+-j 3`` in 249 s, and those of R24's final database (speed grade, variant
+``speed1067_registers``) by ``make views-speed`` in 189 s. Their sizes are
+listed below. The speed grade's SDC files carry its 937.5 ps period, 10 ps
+of hold uncertainty and 85 ps transition limit.
 
-==========================  ============  ===========================
-File                        Base (R14)    ECO (R18)
-==========================  ============  ===========================
-``glaslyn_prf.gds``         105.5 MB      106.6 MB
-``glaslyn_prf.lef``         268 kB        268 kB
-each ``.lib``               1.46 MB       1.46 MB
-``glaslyn_prf.v``           7.3 MB        7.4 MB
-each ``.spef``              139.3 MB      140.9 MB
-``glaslyn_prf_func.sdc``    0.79 MB       0.80 MB
-``glaslyn_prf_shift.sdc``   0.76 MB       0.78 MB
-==========================  ============  ===========================
+==========================  ============  ============  =====================
+File                        Base (R14)    ECO (R18)     Speed grade (R24)
+==========================  ============  ============  =====================
+``glaslyn_prf.gds``         105.5 MB      106.6 MB      118.2 MB
+``glaslyn_prf.lef``         268 kB        268 kB        268 kB
+each ``.lib``               1.46 MB       1.46 MB       1.46 MB
+``glaslyn_prf.v``           7.3 MB        7.4 MB        8.0 MB
+each ``.spef``              139.3 MB      140.9 MB      150.3 MB
+``glaslyn_prf_func.sdc``    0.79 MB       0.80 MB       0.79 MB
+``glaslyn_prf_shift.sdc``   0.76 MB       0.78 MB       0.77 MB
+==========================  ============  ============  =====================
 
 The ECO revision's LEF equals the base's byte for byte, since the ECO keeps
-the outline, the pins and the grid.
+the outline, the pins and the grid. The speed grade keeps them too, and
+whether its LEF equals the base's byte for byte was not compared, since the
+base's views are not in this build. The speed grade's views come from a
+database that is not signed off (section 12).
 
 10. Estimates
 =============
@@ -290,9 +297,16 @@ transition limit of 85 ps, on the clock network as well. Its arbiter carries
 a change that resolves the two-read grants at once, proven equivalent to the
 base's (plan, section 10.3).
 
-The grade is not built to its final database yet, so it has no views and no
-sign-off run. After the tree its issue cycle misses by 16.1 ps in run R22
-(plan, section 10.4), and its figures stand in the run records.
+The grade's final database is that of run R24: the routed tree of R22, two
+closing rounds and its critical registers given a faster Vt (plan, section
+10.10). Its whole sign-off run ended SIGNOFF OPEN, so the grade is not
+signed off. Setup misses by 12.5 ps at SS on the same-cycle bypass and the
+arbiter's issue and request cycles, 32 issue registers arrive 61.3 ps after
+the mean clock arrival of the port registers at SS against 46.9 ps, and 4
+pins are over 85 ps at SS. A top that takes the grade's views now gets the
+port budgets of section 3 scaled to 937.5 ps (plan, section 10.1), but the
+block does not meet them yet. Its views (section 9) serve floorplanning and
+early timing at the top, not tape-out.
 
 12.1 Spare gates
 ----------------

@@ -116,7 +116,8 @@ speed-registers: speed-close2
 
 speed-registers-stage:
 	@mkdir -p $(SPEED_REGISTERS_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(SPEED_REGISTERS)
-	cp $(SPEED_CLOSED2_RUNS)/1_2_yosys.v $(SPEED_CLOSED2_RUNS)/6_1_fill.sdc $(SPEED_REGISTERS_RUNS)/
+	cp $(SPEED_CLOSED2_RUNS)/1_2_yosys.v $(SPEED_CLOSED2_RUNS)/6_1_fill.sdc $(SPEED_CLOSED2_RUNS)/6_final.sdc \
+	  $(SPEED_REGISTERS_RUNS)/
 	$(call flow_stage,registers,close,speed/flops.tcl flow/eco_trim.tcl flow/eco.tcl $(SPEED_FUNC_SDC) $(REPAIR_SDC),Repair,$(PNR_SETTINGS) $(SPEED_FLOPS_ARGS),$(SPEED_FLOPS_SESSIONS),$(DONT_USE_PNR))
 
 speed: speed-registers

@@ -79,29 +79,44 @@ locked 1:8 to the 8,533 MT/s data rate), the same pins and die, and the next
 stepping's rules from the start (10 ps hold uncertainty, 85 ps transition on
 every pin). It is built by `make speed` as a flow variant of its own and
 judged by `signoff/glaslyn_prf_1067.toml` on the locked limits
-`signoff/glaslyn_prf_1067.limits.toml` (plan, section 10). **It is not signed
-off, and release 1.1 has not been made.** Its arbiter resolves the two-read
-grants at once instead of by a ripple (`speed/prf_arbiter.patch`, applied to
-a copy), proven equivalent to the base's by `make arbiter-equiv`, and it
-carries 630 spare gates in 70 groups. On the patched RTL the grade's
-testbench, coverage and mutant checks pass, and the locked testbench passes
-at `HELD_STAGES` 1, 2 and 3 (`make held-stages-speed`). Its tree is built
-in LVT and its global routing keeps the most critical nets on low-resistance
-layers. Three attempts missed setup at SS by more than the routed stages
-can recover: threshold swaps and sizing on the base RTL (run R19, -78.0 ps
-after the tree), the arbiter change (R20, -52.8 ps) and the LVT tree with
-resistance-aware routing (R21, -41.1 ps after the tree, -45.7 ps at global
-routing). In R21 the miss was the issue cycle, from the `iss_src_tag` pins
-through the tag compares and the one-read denial to the request registers,
-which no threshold swap reaches (-48.9 ps with every cell SLVT on R20's
-tree). A fourth, R22, clocks the arbiter's issue gates and the macros about
-30 ps late on the LVT tree: -16.1 ps after the tree, and -5.4 ps on three
-endpoints (TNS -11.2 ps) after the route stage's repair on global routing
-parasitics. Detailed routing of that database is clean (0 violations), and
-its final report reads -40.1 ps at SS with 148 pins over 85 ps before the
-closing round, which has not run; the setup miss stands in signoff/pending. The base and ECO stage keys are unchanged by the grade
-(`scripts/stage_keys.sh` on def6516 and on this work's commits gives the same
-keys for both), so R17's results still describe those two revisions.
+`signoff/glaslyn_prf_1067.limits.toml` (plan, sections 10 and 10.10).
+**It is not signed off, and release 1.1 has not been made.** Its latest
+whole sign-off run (R24, runs/R24_second_round_registers.rst, at 27309e4's
+flow, `--record`) ended SIGNOFF OPEN: every check passed but three, which
+stand in signoff/pending:
+
+- setup at SS, -12.5 ps on 10 endpoints (TNS -46.1 ps), on the same-cycle
+  bypass (`res_tag` to the hit registers) and the arbiter's issue and
+  request cycles;
+- port skew at SS, 61.3 ps against 46.9 ps, on 32 of the arbiter's issue
+  registers, which the issue lag below clocks late;
+- transition, 4 pins over 85 ps at SS (worst 93.8 ps) and 1 at TT and FF.
+
+Its arbiter resolves the two-read grants at once instead of by a ripple
+(`speed/prf_arbiter.patch`, applied to a copy), proven equivalent to the
+base's by `make arbiter-equiv`, and it carries 630 spare gates in 70
+groups. On the patched RTL the grade's testbench, coverage and mutant
+checks pass, and the locked testbench passes at `HELD_STAGES` 1, 2 and 3
+(`make held-stages-speed`). Setup at SS has had these attempts, each with
+its run record:
+
+| Run | Attempt | Setup at SS |
+|---|---|---|
+| R19 | base RTL at 937.5 ps, threshold swaps and sizing | -78.0 ps after the tree |
+| R20 | arbiter change | -52.8 ps after the tree |
+| R21 | LVT tree, resistance-aware global routing | -41.1 ps after the tree, -45.7 ps at global routing |
+| R22 | issue gates and macros clocked about 30 ps late | -16.1 ps after the tree, -40.1 ps in the routed final report |
+| R23 | closing round on the routed database | -22.2 ps (sign-off) |
+| R24 | second closing round, critical registers to a faster Vt | -12.5 ps (sign-off) |
+
+Every cell on the failing paths is SLVT, and the issue lag that carries the
+issue cycle is what breaks port skew; the compare registers that end the
+issue cycle also start the request cycle with no slack, so clock skew has
+nothing left to give. What remains needs the issue cycle's logic or the tag
+pins' buffering shortened (plan, section 10.10). The base and ECO stage keys
+are unchanged by the grade (`scripts/stage_keys.sh` on def6516 and on
+27309e4 gives the same ten keys), so R17's results still describe those two
+revisions.
 
 ## Targets
 
@@ -119,37 +134,38 @@ check passed but electrical, open on its `tool:` row; runs/signoff.csv holds
 its figures) on the closing round's database of commit 0bc6252's scripts,
 and from the ECO's own checks (`make own-checks-eco` by its parts) there.
 
-The speed grade's column gives what exists before routing: the tree stage
-and global routing of runs R21 and R22 (runs/R22_issue_lag.rst), the arbiter checks
-of R20 and the function checks of its sign-off configuration on the patched
-RTL, all at commit e39a266's RTL and that record's flow. Its limits are those
-of the base but 937.5 ps, 10 ps hold uncertainty, 85 ps transition and 2.86 mW
-per macro.
+The speed grade's column comes from R24's whole sign-off run
+(`signoff run signoff/glaslyn_prf_1067.toml --record`, SIGNOFF OPEN; its rows
+are in runs/signoff.csv) on the grade's final database (variant
+`speed1067_registers`, flow of commit 27309e4), and from the grade's own
+checks (`make own-checks-speed`) on the same database. Its limits are those
+of the base but 937.5 ps, 10 ps hold uncertainty, 85 ps transition, a port
+skew limit of 46.9 ps (5% of the period) and 2.86 mW per macro.
 
 | Target | Limit | Base revision | Run | ECO revision | 1,067 MHz grade |
 |---|---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R20 function checks) |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R24 sign-off) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
-| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,117 with the arbiter change (R20) |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-40.1 ps routed, before the closing round, open** (R22) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | not measured yet on R22's routed database |
-| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | not measured yet on R22's routed database |
-| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | not measured yet on R22's routed database |
-| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | not measured yet on R22's routed database |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | not measured yet on R22's routed database |
-| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | not measured yet on R22's routed database |
-| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 6.1% of 64,478 cells after the tree (R21) |
-| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | not measured yet on R22's routed database |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | not measured yet on R22's routed database |
-| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | not measured yet on R22's routed database |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | not measured yet on R22's routed database |
+| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,105 with the arbiter change (R24 sign-off) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-12.5 ps (res_tag[23] to a bypass hit register), 10 endpoints, TNS -46.1 ps, open** (R24 sign-off) |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +11.6 / +5.7 / +1.1 ps with 10 ps uncertainty (R24 sign-off) |
+| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | **4 pins over 85 ps at SS (worst 93.8 ps), 1 at TT and FF, open**; the clock network's pins within it (R24 sign-off) |
+| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R24 sign-off) |
+| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | **61.3 ps at SS against 46.9 ps, open** (32 issue registers); 42.8 / 33.2 ps at TT / FF (R24 sign-off) |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | **86.6 ps at SS, over the limit**; 61.8 / 50.7 ps at TT / FF, over 4,582 sinks with the 24 macro pins (R24 own check) |
+| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R24 sign-off) |
+| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 7.8% of 67,871 cells (R24 own check) |
+| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R24 sign-off) |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.34 mW at TT) (R24 own check) |
+| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | 4.16% (4,625 buffers) (R24 own check) |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R24 sign-off) |
 | Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | not measured routed; 50.7% after the tree (R21) |
-| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations (R22 route stage) |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | not measured yet on R22's routed database |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | not measured routed; arbiter against the base's proved (R20) |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R20 function checks) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R20 function checks) |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R24) |
+| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,689 nets open (R24 sign-off) |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | clean (R24 sign-off) |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R24 sign-off) |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R24 sign-off) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R24 sign-off) |
 
 The one surviving mutant inverts the reset value of the clear-counters pulse
 register, which clears counters and lane errors that the same reset has just

@@ -347,4 +347,8 @@ revision is not signed off. Its data pins are all within 85 ps at SS, TT and
 FF (the project's own data transition check), and its clock-pin slew at TT is
 58.3 ps against 60 ps.
 
-Release 1.1, the speed grade, has not been made.
+Release 1.1, the speed grade, has not been made. Its latest whole sign-off
+run (R24) is open on setup at SS, port skew at SS and four pins over 85 ps
+(section 12), so neither the clean-checkout build of its part of ``make
+signoff`` nor ``signoff run --release`` on its configuration has been run
+for it.

@@ -27,8 +27,12 @@ def record(key, message, path=PENDING):
         handle.seek(0)
         rows = [row for row in handle.read().splitlines()
                 if not re.match(rf"{re.escape(key)}(\s|$)", row)]
+        # The key is padded to 20 characters, with at least one space after
+        # it: a key of 20 or more characters (the grade's prefixed keys, such
+        # as speed_routed_utilization) otherwise ran into its message, and
+        # its row was neither matched above nor replaced on the next run
         if message is not None:
-            rows.append(f"{key:<20s}{message}")
+            rows.append(f"{key:<19s} {message}")
         handle.seek(0)
         handle.truncate()
         handle.write("".join(row + "\n" for row in rows))

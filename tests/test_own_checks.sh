@@ -177,6 +177,29 @@ expect_failure idle_power idle_power \
     --spef "$gcd_results/6_final.spef" --macro-model "$scratch/macro.v" --macro-lib \
     --work "$scratch/idle_power" --pending "$pending"
 
+# ------------------------------------------------------------------------------
+# Row writer: a prefixed key of 20 or more characters, written twice
+# ------------------------------------------------------------------------------
+
+# Its row must keep a space after the key and be replaced, not added again,
+# on the second write
+rows_file=$scratch/pending_rows
+if OWN_KEY_PREFIX=speed_ python3 -c '
+import sys
+sys.path.insert(0, "scripts")
+from own_pending import record
+record("routed_utilization", "52.3% routed utilization (first run)", sys.argv[1])
+record("routed_utilization", "52.3% routed utilization (second run)", sys.argv[1])
+' "$rows_file" && [ "$(grep -c '^speed_routed_utilization ' "$rows_file")" -eq 1 ] &&
+   grep -q '^speed_routed_utilization .*(second run)$' "$rows_file" && [ "$(wc -l < "$rows_file")" -eq 1 ]; then
+  echo "ok    row writer: $(cat "$rows_file")"
+  passed=$((passed + 1))
+else
+  echo "FAIL  row writer: a long key's row was not kept apart or not replaced:"
+  sed 's/^/      /' "$rows_file" 2>/dev/null
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && rm -rf "$scratch"
 [ "$failed" -eq 0 ]

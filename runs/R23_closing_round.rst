@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 R23: the speed grade's closing round and its first whole sign-off run
-====================================================================
+=====================================================================
 
 R23 is the closing round on R22's routed database (``make speed
 FLOW_THREADS=14`` at 243bd07, whose flow is a48a962's), then the whole

@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================
 R24: a second closing round and the critical registers' Vt
-=====================================================================
+==========================================================
 
 R24 adds two steps to ``make speed`` after R23's closing round (27309e4):
 the same closing round again, on the first one's routed database
@@ -129,13 +129,28 @@ um, 16.2 fF of wire.
 Own checks
 ----------
 
-``make own-checks-speed`` on R24's database and sign-off run: see the
-README's targets table for each figure. On R23's database the same checks
-gave scan shift PASS (9 chains of 82 to 570 flops), four-state PASS, SLVT
-7.2% of 67,848 cells PASS, hold buffers 4.15% of cell area PASS, routed
-utilization 52.3% FAIL (window 46 to 50%), core clock skew FAIL at SS
-(86.3 ps over 4,582 sinks with the 24 macro pins; TT 61.7, FF 50.7 ps),
-the disturbance exposure check PASS and idle power 14.6% of full load PASS.
+``make own-checks-speed`` on R24's database and sign-off run:
+
+==========================  ==========================================  ======
+Check                       R24                                         Result
+==========================  ==========================================  ======
+Scan shift                  9 chains of 82 to 570 flops                 PASS
+Four-state                  no control output unknown after reset       PASS
+SLVT share                  7.8% of 67,871 cells (at most 32%)          PASS
+Hold buffers                4.16% of cell area in 4,625 buffers (8%)    PASS
+Routed utilization          52.3% (window 46 to 50%)                    FAIL
+Core clock skew             86.6 / 61.8 / 50.7 ps at SS / TT / FF over  FAIL
+                            4,582 sinks with the 24 macro pins (80 ps)
+Disturbance exposure        0.01% of instances                          PASS
+Idle power                  14.6% of full load (5.75 of 39.34 mW, TT)   PASS
+==========================  ==========================================  ======
+
+The skew at SS comes from the issue gates' lag, as the port skew does. The
+utilization window is the base's, for about 48%; the grade keeps the base's
+die, and its repair, hold and transition buffers, LVT tree and spare gates
+take it to 52.3%, so this check fails on it. On R23's database the same
+checks gave the same results (SLVT 7.2%, hold buffers 4.15%, routed
+utilization 52.3%, skew 86.3 ps at SS, idle power 14.6%).
 
 Views
 -----

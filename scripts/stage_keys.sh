@@ -25,7 +25,7 @@ cd "$work/checkout"
 results=build/flow/results/asap7/glaslyn_prf
 placeholders() {
   mkdir -p "$results/$1"
-  for file in 1_2_yosys.v 4_cts.sdc 6_final.odb 6_final_slow.spef 6_final_fast.spef 6_1_fill.sdc; do
+  for file in 1_2_yosys.v 4_cts.sdc 6_final.odb 6_final_slow.spef 6_final_fast.spef 6_1_fill.sdc 6_final.sdc 6_final.spef; do
     touch "$results/$1/$file"
   done
 }
@@ -39,6 +39,7 @@ if grep -q '^speed-%:' speed/speed.mk 2>/dev/null; then
   placeholders speed1067
   placeholders speed1067_closed
   placeholders speed1067_closed2
+  placeholders speed1067_registers
   make --no-print-directory speed ORFS=true FLOW_THREADS=1 >> "$log" 2>&1 ||
     { echo "stage_keys: make speed failed at $commit (see $log)" >&2; exit 1; }
 fi

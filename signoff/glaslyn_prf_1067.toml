@@ -12,10 +12,11 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
-# The grade's final database (make speed): its two closing rounds, then its
-# critical registers' Vt (speed/flops.tcl). Another variant with -D variant=NAME
+# The grade's final database (make speed): two closing rounds, its critical
+# registers' Vt (speed/flops.tcl), then a third closing round. Another
+# variant with -D variant=NAME
 [vars]
-variant = "speed1067_registers"
+variant = "speed1067_closed3"
 
 [files]
 synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"

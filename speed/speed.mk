@@ -52,7 +52,7 @@ SPEED_ARGS = FLOW_VARIANT=$(SPEED_VARIANT) \
              REPAIR_FUNC_SDC=$(SPEED_FUNC_SDC) \
              ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1
 
-.PHONY: speed speed-close2 speed-registers speed-registers-stage signoff-speed arbiter-equiv held-stages-speed
+.PHONY: speed speed-close2 speed-registers speed-registers-stage speed-close3 signoff-speed arbiter-equiv held-stages-speed
 
 # Any flow stage of the grade, such as make speed-place or make speed-close
 speed-%: $(SPEED_ARBITER)
@@ -120,7 +120,23 @@ speed-registers-stage:
 	  $(SPEED_REGISTERS_RUNS)/
 	$(call flow_stage,registers,close,speed/flops.tcl flow/eco_trim.tcl flow/eco.tcl $(SPEED_FUNC_SDC) $(REPAIR_SDC),Repair,$(PNR_SETTINGS) $(SPEED_FLOPS_ARGS),$(SPEED_FLOPS_SESSIONS),$(DONT_USE_PNR))
 
-speed: speed-registers
+# The closing round a third time, on the registers stage's routed database:
+# the second round left 4 pins over 85 ps at SS, three of them on one 52 um
+# net that only that round's routing showed (R24), and hold at FF at +1.1 ps,
+# under the round's 5 ps margin. The registers keep their Vt, since the
+# round leaves registers alone. Its keys live in the registers stage's
+# variant, after a start key made from that stage's own.
+SPEED_CLOSED3        = $(SPEED_VARIANT)_closed3
+SPEED_REGISTERS_KEYS = $(FLOW_WORK)/keys/$(SPEED_REGISTERS)
+
+speed-close3: speed-registers
+	@mkdir -p $(SPEED_REGISTERS_KEYS)
+	@sha256sum < $(SPEED_CLOSED_KEYS)/registers.key | cut -c1-64 > $(SPEED_REGISTERS_KEYS)/start.key.tmp
+	@mv $(SPEED_REGISTERS_KEYS)/start.key.tmp $(SPEED_REGISTERS_KEYS)/start.key
+	$(MAKE) --no-print-directory close-stage $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_REGISTERS) \
+	  FLOW_RUNS=$(SPEED_REGISTERS_RUNS) CLOSE_AFTER=start CLOSE_VARIANT=$(SPEED_CLOSED3)
+
+speed: speed-close3
 
 # Sign-off of the grade, then its own checks
 signoff-speed: speed

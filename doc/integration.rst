@@ -226,13 +226,13 @@ files stand without the project's scripts. The ECO revision's SDC files carry
 The views of R14's final database (base revision) were written by
 ``make views-base`` with three sessions side by side on one thread each, in
 476 s, those of R18's final database (ECO revision) by ``make views-eco
--j 3`` in 249 s, and those of R24's final database (speed grade, variant
-``speed1067_registers``) by ``make views-speed`` in 189 s. Their sizes are
+-j 3`` in 249 s, and those of R25's final database (speed grade, variant
+``speed1067_closed3``) by ``make views-speed`` in 190 s. Their sizes are
 listed below. The speed grade's SDC files carry its 937.5 ps period, 10 ps
 of hold uncertainty and 85 ps transition limit.
 
 ==========================  ============  ============  =====================
-File                        Base (R14)    ECO (R18)     Speed grade (R24)
+File                        Base (R14)    ECO (R18)     Speed grade (R25)
 ==========================  ============  ============  =====================
 ``glaslyn_prf.gds``         105.5 MB      106.6 MB      118.2 MB
 ``glaslyn_prf.lef``         268 kB        268 kB        268 kB
@@ -297,16 +297,17 @@ transition limit of 85 ps, on the clock network as well. Its arbiter carries
 a change that resolves the two-read grants at once, proven equivalent to the
 base's (plan, section 10.3).
 
-The grade's final database is that of run R24: the routed tree of R22, two
-closing rounds and its critical registers given a faster Vt (plan, section
-10.10). Its whole sign-off run ended SIGNOFF OPEN, so the grade is not
-signed off. Setup misses by 12.5 ps at SS on the same-cycle bypass and the
-arbiter's issue and request cycles, 32 issue registers arrive 61.3 ps after
-the mean clock arrival of the port registers at SS against 46.9 ps, and 4
-pins are over 85 ps at SS. A top that takes the grade's views now gets the
-port budgets of section 3 scaled to 937.5 ps (plan, section 10.1), but the
-block does not meet them yet. Its views (section 9) serve floorplanning and
-early timing at the top, not tape-out.
+The grade's final database is that of run R25: the routed tree of R22,
+three closing rounds and, between the second and the third, its critical
+registers given a faster Vt (plan, section 10.10). Its whole sign-off run
+ended SIGNOFF OPEN, so the grade is not signed off. Setup misses by 13.0 ps
+at SS on the same-cycle bypass and the arbiter's issue and request cycles,
+and 32 issue registers arrive 61.3 ps after the mean clock arrival of the
+port registers at SS against 46.9 ps; every other sign-off check passes,
+transition on every pin included. A top that takes the grade's views gets
+the port budgets of plan section 10.1, which the block does not yet meet at
+SS. Its views (section 9) serve floorplanning and early timing at the top,
+not tape-out.
 
 12.1 Spare gates
 ----------------
@@ -348,7 +349,6 @@ FF (the project's own data transition check), and its clock-pin slew at TT is
 58.3 ps against 60 ps.
 
 Release 1.1, the speed grade, has not been made. Its latest whole sign-off
-run (R24) is open on setup at SS, port skew at SS and four pins over 85 ps
-(section 12), so neither the clean-checkout build of its part of ``make
-signoff`` nor ``signoff run --release`` on its configuration has been run
-for it.
+run (R25) is open on setup at SS and port skew at SS (section 12), so
+neither the clean-checkout build of its part of ``make signoff`` nor
+``signoff run --release`` on its configuration has been run for it.

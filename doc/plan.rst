@@ -1005,7 +1005,7 @@ Arbiter                      12      centroids of equal runs of the arbiter's re
 10.10 Closure on the routed database
 ------------------------------------
 
-R22's routed database (section 10.4) goes through three steps, each on the
+R22's routed database (section 10.4) goes through four steps, each on the
 last one's routed result, and ``make speed`` runs all of them:
 
 - the base's closing round (``make close`` in the README: hold at FF and
@@ -1018,7 +1018,8 @@ last one's routed result, and ``make speed`` runs all of them:
   steps back to LVT and RVT, pass by pass, wherever one of its pins has
   under 5 ps of hold slack at FF, followed by the round's Vt trim. The
   cells between those registers are SLVT already, and the registers were
-  RVT scan flops (109 ps from clock to output, 28 ps of setup at SS).
+  RVT scan flops (109 ps from clock to output, 28 ps of setup at SS);
+- the closing round a third time, for the last long net and hold at FF.
 
 =====================================  ========  =========  ================
 Step (run)                             WNS (ps)  TNS (ps)   Pins over 85 ps
@@ -1027,10 +1028,12 @@ Final report of the routed tree (R22)  -40.1     -3,506     148
 First closing round (R23)              -22.2     -82.2      43
 Second closing round (R24)             -23.2     -151.3     4
 Registers' Vt (R24)                    -12.5     -46.1      4
+Third closing round (R25)              -13.0     -26.1      0
 =====================================  ========  =========  ================
 
-Figures at SS from each step's own extraction; R23's and R24's whole
-sign-off runs are in their records.
+Figures at SS from each step's own extraction; the whole sign-off runs of
+R23, R24 and R25 are in their records, and R25's gives the same WNS and TNS
+and no pin over 85 ps at any corner.
 
 R23's sign-off run adds a bound that section 10.4 did not have: the port
 skew limit holds the registers on port paths within 5% of the period

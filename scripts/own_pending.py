@@ -42,7 +42,7 @@ def judge(results, source, path=PENDING):
     """Write one row per missed figure, drop rows that are met; return the exit code."""
     failed = 0
     for key, passed, text in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {PREFIX + key:<20s}{text}")
+        print(f"{'PASS' if passed else 'FAIL'}  {PREFIX + key:<19s} {text}")
         record(key, None if passed else f"{text} (run on {source})", path)
         failed += not passed
     return 1 if failed else 0

@@ -9,7 +9,7 @@ VIEWS_CORNERS := SS TT FF
 # Final database of each revision: the base's is the closing round's
 VIEWS_VARIANT_base := base_closed
 VIEWS_VARIANT_eco  := eco
-VIEWS_VARIANT_speed := speed1067_closed3
+VIEWS_VARIANT_speed := speed1067_closed4
 
 # Mode SDCs by revision
 VIEWS_SDC_base_func  := constraints/glaslyn_prf_func.sdc

@@ -78,7 +78,7 @@ eco-disturbance:
 # 1,067 MHz speed grade
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS_SPEED_RESULTS ?= build/flow/results/asap7/glaslyn_prf/speed1067_closed3
+OWN_CHECKS_SPEED_RESULTS ?= build/flow/results/asap7/glaslyn_prf/speed1067_closed4
 
 # The base revision's checks on the grade's database, each under a key of its
 # own, with the grade's period for the workload. Sign-off's electrical check

@@ -40,6 +40,8 @@ if grep -q '^speed-%:' speed/speed.mk 2>/dev/null; then
   placeholders speed1067_closed
   placeholders speed1067_closed2
   placeholders speed1067_registers
+  placeholders speed1067_closed3
+  placeholders speed1067_balance
   make --no-print-directory speed ORFS=true FLOW_THREADS=1 >> "$log" 2>&1 ||
     { echo "stage_keys: make speed failed at $commit (see $log)" >&2; exit 1; }
 fi

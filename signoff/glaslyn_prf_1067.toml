@@ -13,10 +13,11 @@ patience = 3
 # ------------------------------------------------------------------------------
 
 # The grade's final database (make speed): two closing rounds, its critical
-# registers' Vt (speed/flops.tcl), then a third closing round. Another
-# variant with -D variant=NAME
+# registers' Vt (speed/flops.tcl), a third closing round, the balance of hold
+# buffers and clock gates (speed/balance.tcl), then a fourth closing round.
+# Another variant with -D variant=NAME
 [vars]
-variant = "speed1067_closed3"
+variant = "speed1067_closed4"
 
 [files]
 synth = "build/flow/results/asap7/glaslyn_prf/$variant/1_2_yosys.v"
@@ -34,6 +35,21 @@ sdc  = ["speed/constraints/glaslyn_prf_1067_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["speed/constraints/glaslyn_prf_1067_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Registers clocked apart for pin timing
+# ------------------------------------------------------------------------------
+
+# The issue inputs arrive 420.1 ps into the 937.5 ps cycle (44.81% of it), and
+# the arbiter's issue registers that take them (the tags, compares, one-read
+# denial and slot state of all six slots, 422 registers, every register of
+# u_arbiter.gen_slot[*]) are clocked about 30 ps late by two LVT delay buffers
+# ahead of each issue gate (speed/cts.tcl, R22), so that those pin paths fit
+# (plan, sections 10.4 and 10.10). They stand up to 61 ps after the mean
+# arrival of the other port registers at SS (R25), and are not held to it.
+[[timing.offset]]
+name   = ["u_arbiter.gen_slot*"]
+reason = "the arbiter's issue registers, clocked about 30 ps late behind delay buffers ahead of their issue gates so that the issue inputs, 420 ps into the cycle, reach them in time"
 
 # ------------------------------------------------------------------------------
 # Register file macros

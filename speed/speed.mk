@@ -52,7 +52,8 @@ SPEED_ARGS = FLOW_VARIANT=$(SPEED_VARIANT) \
              REPAIR_FUNC_SDC=$(SPEED_FUNC_SDC) \
              ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1
 
-.PHONY: speed speed-close2 speed-registers speed-registers-stage speed-close3 signoff-speed arbiter-equiv held-stages-speed
+.PHONY: speed speed-close2 speed-registers speed-registers-stage speed-close3 speed-balance speed-balance-stage \
+        speed-close4 signoff-speed arbiter-equiv held-stages-speed
 
 # Any flow stage of the grade, such as make speed-place or make speed-close
 speed-%: $(SPEED_ARBITER)
@@ -136,7 +137,58 @@ speed-close3: speed-registers
 	$(MAKE) --no-print-directory close-stage $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_REGISTERS) \
 	  FLOW_RUNS=$(SPEED_REGISTERS_RUNS) CLOSE_AFTER=start CLOSE_VARIANT=$(SPEED_CLOSED3)
 
-speed: speed-close3
+# -----------------------------------------------------------------------------
+# Balance and a fourth closing round
+# -----------------------------------------------------------------------------
+
+# speed/balance.tcl on the third round's routed database: hold buffers off the
+# paths that still miss, clock gates later ahead of the registers that miss and
+# earlier ahead of the latest sinks (each by the Vt of its cells, kept where
+# setup at SS gains), and the registers of the paths left to SLVT where hold at
+# FF allows. The closing round that follows routes the joined nets and repairs
+# hold with the paths under BALANCE_CRITICAL ps at SS kept free of buffers.
+# BALANCE_SKEW leaves 4 ps under the 80 ps skew bound, BALANCE_PORT_SKEW
+# 2.9 ps under the port skew bound (5% of the period), which does not hold the
+# arbiter's issue registers (BALANCE_OFFSET), listed in the sign-off
+# configuration as clocked apart for pin timing.
+SPEED_BALANCE      = $(SPEED_VARIANT)_balance
+SPEED_BALANCE_RUNS = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(SPEED_BALANCE)
+SPEED_CLOSED3_RUNS = $(FLOW_WORK)/results/asap7/glaslyn_prf/$(SPEED_CLOSED3)
+
+SPEED_BALANCE_ARGS = $(strip FLOW_VARIANT=$(SPEED_BALANCE) \
+                     BALANCE_SOURCE_ODB=$(SPEED_CLOSED3_RUNS)/6_final.odb \
+                     ECO_SDC=$(abspath $(REPAIR_SDC)) \
+                     GLASLYN_FUNC_SDC=$(abspath $(SPEED_FUNC_SDC)) \
+                     ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
+                     BALANCE_CRITICAL=20 BALANCE_SKEW=76 BALANCE_PORT_SKEW=44 \
+                     BALANCE_OFFSET='u_arbiter.gen_slot*')
+SPEED_BALANCE_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(SPEED_BALANCE_ARGS) \
+                     RUN_SCRIPT=$(CURDIR)/speed/balance.tcl
+SPEED_BALANCE_SESSIONS = \
+  $(SPEED_BALANCE_ARGS) RUN_SCRIPT=$(CURDIR)/speed/balance.tcl CORNERS=slow BALANCE_STEP=pick \
+    RUN_LOG_NAME_STEM=6_0_10_balance_pick run && \
+  $(SPEED_BALANCE_ORFS) CORNERS=fast BALANCE_STEP=check RUN_LOG_NAME_STEM=6_0_11_balance_check run && \
+  $(SPEED_BALANCE_ORFS) CORNERS=slow BALANCE_STEP=apply RUN_LOG_NAME_STEM=6_0_12_balance_apply run
+
+speed-balance: speed-close3
+	$(MAKE) --no-print-directory speed-balance-stage FLOW_VARIANT=$(SPEED_REGISTERS)
+
+speed-balance-stage:
+	@mkdir -p $(SPEED_BALANCE_RUNS) $(FLOW_WORK)/objects/asap7/glaslyn_prf/$(SPEED_BALANCE)
+	cp $(SPEED_CLOSED3_RUNS)/1_2_yosys.v $(SPEED_CLOSED3_RUNS)/6_final.sdc $(SPEED_BALANCE_RUNS)/
+	$(call flow_stage,balance,close,speed/balance.tcl $(SPEED_FUNC_SDC) $(REPAIR_SDC),Repair,$(PNR_SETTINGS) $(SPEED_BALANCE_ARGS),$(SPEED_BALANCE_SESSIONS),$(DONT_USE_PNR))
+
+SPEED_CLOSED4      = $(SPEED_VARIANT)_closed4
+SPEED_BALANCE_KEYS = $(FLOW_WORK)/keys/$(SPEED_BALANCE)
+
+speed-close4: speed-balance
+	@mkdir -p $(SPEED_BALANCE_KEYS)
+	@sha256sum < $(SPEED_REGISTERS_KEYS)/balance.key | cut -c1-64 > $(SPEED_BALANCE_KEYS)/start.key.tmp
+	@mv $(SPEED_BALANCE_KEYS)/start.key.tmp $(SPEED_BALANCE_KEYS)/start.key
+	$(MAKE) --no-print-directory close-stage $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_BALANCE) \
+	  FLOW_RUNS=$(SPEED_BALANCE_RUNS) CLOSE_AFTER=start CLOSE_VARIANT=$(SPEED_CLOSED4)
+
+speed: speed-close4
 
 # Sign-off of the grade, then its own checks
 signoff-speed: speed

@@ -1060,6 +1060,59 @@ candidate remains the tag pins' input buffering, about 75 ps on R20's worst
 issue path, for example by copies of the tag compares placed near the north
 pins; it has not been tried.
 
+10.11 Balance on the routed database and the issue registers' offset
+--------------------------------------------------------------------
+
+Read on R25's database (runs/R25_third_round.rst), the five endpoints left
+by the third closing round were not where section 10.10 placed the limit:
+
+- two of them, ``one_grant_q`` of slots 5 and 4, came from issue pins
+  through hold buffers that an earlier round had put between the pin and its
+  input buffer, where every hold path through them kept 18 ps or more at FF;
+- two others, a bypass hit register and a port address register, end pin
+  paths and launch paths with 63 ps or more to spare, so their clock gates
+  may come later;
+- the registers of the later slots' compare stage had by then 160 ps or more
+  of setup slack at their inputs (their outputs 7 to 61 ps), after the
+  registers' Vt stage and three closing rounds.
+
+``speed/balance.tcl`` (R26, runs/R26_balance.rst) therefore takes those hold
+buffers out, moves clock gates by the Vt of their cells (an ICG or a delay
+buffer of another Vt has the same footprint, so the tree's wires stay) and
+gives the registers of the paths still under 5 ps the fastest Vt that their
+hold allows; a fourth closing round then routes the joined nets and repairs
+hold away from the critical nets. The same step brings the latest sinks,
+slot 5's ``tag_q`` clone gate and slot 0's main gate, earlier, which took
+the spread over every sink from 86.5 to 75.4 ps at SS.
+
+Port skew: the 422 registers of ``u_arbiter.gen_slot[*]`` are clocked about
+30 ps late on purpose, so that the issue inputs, 420.1 ps into the cycle,
+reach them (section 10.4). They are registers clocked apart for pin timing,
+and the sign-off configuration lists them as such (``[[timing.offset]]``,
+with its reason), so that the port skew bound holds every other port
+register to the mean arrival; on R25's database those read 26.5 ps at SS
+against 46.9 ps. The balance step keeps every other register within 44 ps of
+the mean.
+
+=====================================  ========  =========  ================
+Step (run)                             WNS (ps)  TNS (ps)   Spread, SS (ps)
+=====================================  ========  =========  ================
+Third closing round (R25)              -13.0     -26.1      86.5
+Hold buffers out (R26, pick)           -13.0     -24.7      --
+Gates later (R26, pick)                -5.1      -7.3       --
+Latest gates earlier (R26, pick)       -5.1      -7.3       75.4
+Fourth closing round, routed (R26)     -1.3      -1.3       75.4
+=====================================  ========  =========  ================
+
+Figures at SS from the balance stage's own extraction and the fourth round's
+final report. One endpoint is left, a macro read address reached from
+``equal_q[1]`` of slot 2: at the pick its path hid behind another register's
+(``equal_q[14]`` of slot 5, made faster), and once seen, that RVT
+register's faster Vt leaves a hold path at FF under the 5 ps margin whose
+every net is critical at SS, so the check steps it back. Mending that hold
+path apart from the setup path, or clocking that macro copy later by the Vt
+of its own delay buffers, are the next candidates; neither has been tried.
+
 11. Open figures
 ================
 

@@ -27,20 +27,20 @@ glaslyn_prf_1067,bench_idle_end_ns,2998.8
 glaslyn_prf_1067,bench_idle_start_ns,1591.8
 glaslyn_prf_1067,bench_operands_per_cycle,12
 glaslyn_prf_1067,bench_ops_per_cycle,6
-glaslyn_prf_1067,cell_area_um2,8430.27
+glaslyn_prf_1067,cell_area_um2,8430.71
 glaslyn_prf_1067,core_area_um2,21420.8
 glaslyn_prf_1067,die_area_um2,22290
 glaslyn_prf_1067,die_aspect,2
 glaslyn_prf_1067,excepted_endpoints,316
 glaslyn_prf_1067,exceptions,21
-glaslyn_prf_1067,hold_slack_ns,0.005029
+glaslyn_prf_1067,hold_slack_ns,0.005028
 glaslyn_prf_1067,max_delays_ns,1.9375
 glaslyn_prf_1067,period_ns,0.9375
-glaslyn_prf_1067,power_mw,145.837
-glaslyn_prf_1067,setup_slack_ns,-0.013018
+glaslyn_prf_1067,power_mw,145.838
+glaslyn_prf_1067,setup_slack_ns,-0.001319
 glaslyn_prf_1067,synth_cells,49105
 glaslyn_prf_1067,timed_endpoints,23224
-glaslyn_prf_1067,wire_length_um,571068
+glaslyn_prf_1067,wire_length_um,571075
 glaslyn_prf_eco,bench_cycles,3353
 glaslyn_prf_eco,bench_full_end_ns,1804.2
 glaslyn_prf_eco,bench_full_start_ns,196.2

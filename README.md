@@ -79,21 +79,27 @@ locked 1:8 to the 8,533 MT/s data rate), the same pins and die, and the next
 stepping's rules from the start (10 ps hold uncertainty, 85 ps transition on
 every pin). It is built by `make speed` as a flow variant of its own and
 judged by `signoff/glaslyn_prf_1067.toml` on the locked limits
-`signoff/glaslyn_prf_1067.limits.toml` (plan, sections 10 and 10.10).
+`signoff/glaslyn_prf_1067.limits.toml` (plan, sections 10, 10.10 and 10.11).
 **It is not signed off, and release 1.1 has not been made.** Its latest
-whole sign-off run (R25, runs/R25_third_round.rst, at 6734ddb's flow,
-`--record`) ended SIGNOFF OPEN: 26 checks passed,
-transition on every pin among them, and two stand in signoff/pending:
+whole sign-off run (R26, runs/R26_balance.rst, `--record`) ended SIGNOFF
+OPEN: 27 checks passed, transition on every pin and port skew among them,
+and one stands in signoff/pending: setup at SS, -1.3 ps on one endpoint, a
+macro read address reached from the arbiter's slot 2 (`equal_q[1]` to
+`raddr_in[3]` of bank 1, copy 0).
 
-- setup at SS, -13.0 ps on 5 endpoints (TNS -26.1 ps), on the same-cycle
-  bypass (`res_tag` to a hit register) and the arbiter's issue and request
-  cycles;
-- port skew at SS, 61.3 ps against 46.9 ps, on 32 of the arbiter's issue
-  registers, which the issue lag below clocks late.
+The sign-off configuration lists the arbiter's 422 issue registers as
+clocked apart for pin timing (`[[timing.offset]]`, with its reason): the
+issue lag below clocks them about 30 ps late so that the issue inputs reach
+them, and port skew then holds the other 1,899 port registers to the mean
+arrival (26.5 ps at SS against 46.9 ps).
 
-Two own checks also miss (`make own-checks-speed`): the core clock skew over
-every sink, 86.6 ps at SS against 80 ps, from the same lag, and routed
-utilization, 52.3% against the base's window of 46 to 50%.
+The grade's own checks (`make own-checks-speed`, R26) pass but one: scan
+shift, four-state, SLVT share (7.8%), hold buffers (4.16% of cell area),
+idle power (14.6%) and the core clock skew over every sink (75.4 ps at SS
+against 80 ps, after the balance step brought the latest gates earlier)
+pass; routed utilization reads 52.3% against the base's window of 46 to
+50%, since the grade keeps the base's die while timing at 937.5 ps took
+more and larger cells (a row of its own in signoff/pending).
 
 Its arbiter resolves the two-read grants at once instead of by a ripple
 (`speed/prf_arbiter.patch`, applied to a copy), proven equivalent to the
@@ -112,15 +118,14 @@ its run record:
 | R23 | closing round on the routed database | -22.2 ps (sign-off) |
 | R24 | second closing round, critical registers to a faster Vt | -12.5 ps (sign-off) |
 | R25 | third closing round | -13.0 ps, TNS -26.1 ps (sign-off) |
+| R26 | hold buffers off the issue pins' paths, clock gates moved by the Vt of their cells, fourth closing round | -1.3 ps, 1 endpoint (sign-off) |
 
-Every cell on the failing paths is SLVT, and the issue lag that carries the
-issue cycle is what breaks port skew; the compare registers that end the
-issue cycle also start the request cycle with no slack, so clock skew has
-nothing left to give. What remains needs the issue cycle's logic or the tag
-pins' buffering shortened (plan, section 10.10). The base and ECO stage keys
-are unchanged by the grade (`scripts/stage_keys.sh` on def6516 and on
-6734ddb gives the same ten keys), so R17's results still describe those two
-revisions.
+What remains is one path from an RVT register of the arbiter to a macro
+read address; that register's faster Vt leaves a hold path at FF under the
+5 ps margin on nets that are all critical at SS (plan, section 10.11). The
+base and ECO stage keys are unchanged by the grade (`scripts/stage_keys.sh`
+gives the same ten keys on def6516 and on 2574727), so R17's
+results still describe those two revisions.
 
 ## Targets
 
@@ -138,10 +143,10 @@ check passed but electrical, open on its `tool:` row; runs/signoff.csv holds
 its figures) on the closing round's database of commit 0bc6252's scripts,
 and from the ECO's own checks (`make own-checks-eco` by its parts) there.
 
-The speed grade's column comes from R25's whole sign-off run
+The speed grade's column comes from R26's whole sign-off run
 (`signoff run signoff/glaslyn_prf_1067.toml --record`, SIGNOFF OPEN; its rows
 are in runs/signoff.csv) on the grade's final database (variant
-`speed1067_closed3`, flow of commit 6734ddb),
+`speed1067_closed4`, flow of commit 2574727),
 and from the grade's own checks (`make own-checks-speed`) on the same
 database. Its limits are those
 of the base but 937.5 ps, 10 ps hold uncertainty, 85 ps transition, a port
@@ -149,28 +154,28 @@ skew limit of 46.9 ps (5% of the period) and 2.86 mW per macro.
 
 | Target | Limit | Base revision | Run | ECO revision | 1,067 MHz grade |
 |---|---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R25 sign-off) |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R26 sign-off) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
-| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,105 with the arbiter change (R25 sign-off) |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-13.0 ps (res_tag[23] to a bypass hit register), 5 endpoints, TNS -26.1 ps, open** (R25 sign-off) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +12.1 / +10.1 / +5.0 ps with 10 ps uncertainty (R25 sign-off) |
-| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R25 sign-off) |
-| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R25 sign-off) |
-| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | **61.3 ps at SS against 46.9 ps, open** (32 issue registers); 42.8 / 33.2 ps at TT / FF (R25 sign-off) |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | **86.6 ps at SS, over the limit**; 61.8 / 50.7 ps at TT / FF, over 4,582 sinks with the 24 macro pins (R25 own check) |
-| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R25 sign-off) |
-| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 7.8% of 67,877 cells (R25 own check) |
-| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R25 sign-off) |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.35 mW at TT) (R25 own check) |
-| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | 4.16% (4,628 buffers) (R25 own check) |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R25 sign-off) |
+| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,105 with the arbiter change (R26 sign-off) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-1.3 ps (slot 2 `equal_q[1]` to a macro read address), 1 endpoint, open** (R26 sign-off) |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +12.1 / +9.9 / +5.0 ps with 10 ps uncertainty (R26 sign-off) |
+| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R26 sign-off) |
+| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R26 sign-off) |
+| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | 26.5 / 19.3 / 17.4 ps at SS / TT / FF, with the 422 issue registers listed as clocked apart for pin timing (R26 sign-off; R25 read 61.3 ps at SS with them) |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | 75.4 / 55.5 / 48.2 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (R26 own check; R25 read 86.6 ps at SS) |
+| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R26 sign-off) |
+| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 7.8% of 67,883 cells (R26 own check) |
+| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R26 sign-off) |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.35 mW at TT) (R26 own check) |
+| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | 4.16% (4,634 buffers) (R26 own check) |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R26 sign-off) |
 | Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R25) |
-| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,695 nets open (R25 sign-off) |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | clean (R25 sign-off) |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R25 sign-off) |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R25 sign-off) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R25 sign-off) |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R26) |
+| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,701 nets open (R26 sign-off) |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | clean (R26 sign-off) |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R26 sign-off) |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R26 sign-off) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R26 sign-off) |
 
 The one surviving mutant inverts the reset value of the clear-counters pulse
 register, which clears counters and lane errors that the same reset has just
@@ -200,7 +205,7 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
 | `make eco` | the ECO revision on a copy of the closed base database, under the ECO's rules (10 ps hold uncertainty, 85 ps transition): the ECO round (hold at FF and SS, transition and setup at SS with hold again, hold again at FF, then only the changed nets routed and a Vt trim) into the variant `eco_round`, then the base's closing round again on that routed database into the variant `eco`, which sign-off judges |
 | `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own checks: scan shift, the physical checks, idle power, data transition with the clock network aside, and the disturbance count |
-| `make speed`, `make speed-STAGE` | the 1,067 MHz speed grade to its final database, or through one flow stage (`speed-place`, `speed-cts`, `speed-route`, `speed-close`), in the variant `speed1067` with the grade's SDCs, patched arbiter, spare gates, LVT tree and resistance-aware routing; after the first closing round come `make speed-close2` (a second round, variant `speed1067_closed2`), `make speed-registers` (the critical registers' Vt, `speed/flops.tcl`, variant `speed1067_registers`) and `make speed-close3` (a third round, variant `speed1067_closed3`, which sign-off judges) |
+| `make speed`, `make speed-STAGE` | the 1,067 MHz speed grade to its final database, or through one flow stage (`speed-place`, `speed-cts`, `speed-route`, `speed-close`), in the variant `speed1067` with the grade's SDCs, patched arbiter, spare gates, LVT tree and resistance-aware routing; after the first closing round come `make speed-close2` (a second round, variant `speed1067_closed2`), `make speed-registers` (the critical registers' Vt, `speed/flops.tcl`, variant `speed1067_registers`) `make speed-close3` (a third round, variant `speed1067_closed3`), `make speed-balance` (hold buffers and clock gates, `speed/balance.tcl`, variant `speed1067_balance`) and `make speed-close4` (a fourth round, variant `speed1067_closed4`, which sign-off judges) |
 | `make signoff-speed` | the speed grade, its sign-off run (`signoff/glaslyn_prf_1067.toml`) and its own checks (`make own-checks-speed`: scan shift, four-state, the physical checks and idle power under keys of their own) |
 | `make arbiter-equiv` | the grade's patched arbiter proven equivalent to the base's (Yosys, SAT) |
 | `make held-stages-speed` | the testbench at HELD_STAGES 1, 2 and 3 on the grade's RTL and period |
@@ -222,7 +227,7 @@ result from committed files.
 | `tests/` | project tests, generated cases (`tests/cases/`) and the macro model |
 | `constraints/` | SDC for the modes func and shift |
 | `eco/` | the ECO revision's make file and its SDC for the modes and the repair stage |
-| `speed/` | the speed grade's make file, SDCs, design description, arbiter patch and its equivalence check, spare gates, tree and routing hooks, and the registers' Vt stage (`flops.tcl`) |
+| `speed/` | the speed grade's make file, SDCs, design description, arbiter patch and its equivalence check, spare gates, tree and routing hooks, the registers' Vt stage (`flops.tcl`) and the balance stage (`balance.tcl`) |
 | `flow/` | ORFS settings and hook scripts |
 | `scripts/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |

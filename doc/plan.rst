@@ -1109,9 +1109,13 @@ final report. One endpoint is left, a macro read address reached from
 ``equal_q[1]`` of slot 2: at the pick its path hid behind another register's
 (``equal_q[14]`` of slot 5, made faster), and once seen, that RVT
 register's faster Vt leaves a hold path at FF under the 5 ps margin whose
-every net is critical at SS, so the check steps it back. Mending that hold
-path apart from the setup path, or clocking that macro copy later by the Vt
-of its own delay buffers, are the next candidates; neither has been tried.
+every net is critical at SS, so the check steps it back. The next candidate
+is that macro copy's clock, which the balance step does not walk (it follows
+register clock pins only): a scratch session on R26's database with the
+copy's delay buffer ``issue_lag_79`` at RVT instead of LVT read setup at SS
++1.87 ps with no endpoint missing (the address +5.05 ps, the copy's read
+path 156 ps) and hold into that macro at FF 13.5 ps. It has not been run
+through the flow.
 
 11. Open figures
 ================

@@ -218,6 +218,16 @@ Open
 
 - Setup at SS, -1.3 ps on one path (pending row): ``equal_q[1]`` of slot 2
   keeps RVT, since its faster Vt leaves a hold path at FF under the 5 ps
-  margin on critical nets only. Not tried: mending that hold path apart
-  from its setup path, or clocking that macro copy later by the Vt of its
-  own delay buffers.
+  margin on critical nets only. The balance step walks register clock pins
+  only, so it did not try the macro copy's clock. Scratch sessions on this
+  database, one corner each, with that copy's delay buffer ``issue_lag_79``
+  at RVT instead of LVT:
+
+  .. code-block:: text
+
+     SS: worst slack max 1.87, tns max 0.00
+         gen_bank[1].u_bank.u_copy0.u_macro/raddr_in[3]  5.05 from u_arbiter.gen_slot[2].equal_q[1]$_DFF_P_/QN
+         from macro rclk: 156.05 to u_read_xbar.gen_slot_read[10].slot_q[63]$_DFF_P_/D
+     FF: worst slack min 5.03; hold into the macro 13.46 at wdata_in[3] (15.92 before)
+
+  This has not been run through the flow, and sign-off has not judged it.

@@ -122,7 +122,9 @@ its run record:
 
 What remains is one path from an RVT register of the arbiter to a macro
 read address; that register's faster Vt leaves a hold path at FF under the
-5 ps margin on nets that are all critical at SS (plan, section 10.11). The
+5 ps margin on nets that are all critical at SS. A scratch session with that
+macro copy's clock delay buffer at RVT read +1.87 ps at SS with no endpoint
+missing; it has not been run through the flow (plan, section 10.11). The
 base and ECO stage keys are unchanged by the grade (`scripts/stage_keys.sh`
 gives the same ten keys on def6516 and on 2574727), so R17's
 results still describe those two revisions.

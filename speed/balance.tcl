@@ -124,26 +124,16 @@ proc swap {inst master} {
   $inst swapMaster $new
 }
 
-# A register's clock gate and the buffers of one sink each ahead of it: the
-# cells whose delay reaches this gate's registers alone
-proc gate_chain {inst} {
+# The buffers of one sink each that drive a net, from the net upstream
+proc buffer_chain {net} {
   set chain {}
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL"} {
-    return {}
-  }
-  set net [$clock getNet]
   while {$net ne "NULL"} {
     set iterm [driver $net]
     if {$iterm eq ""} {
       break
     }
-    set cell   [$iterm getInst]
-    set master [[$cell getMaster] getName]
-    if {[llength $chain] == 0 && [string match ICG* $master]} {
-      lappend chain $cell
-      set net [[$cell findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] && [sink_count $net] == 1} {
+    set cell [$iterm getInst]
+    if {[string match BUF* [[$cell getMaster] getName]] && [sink_count $net] == 1} {
       lappend chain $cell
       set net [[$cell findITerm A] getNet]
     } else {
@@ -151,6 +141,47 @@ proc gate_chain {inst} {
     }
   }
   return $chain
+}
+
+# A register's clock gate and the buffers of one sink each ahead of it: the
+# cells whose delay reaches this gate's registers alone
+proc gate_chain {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return {}
+  }
+  set net [$clock getNet]
+  set iterm [driver $net]
+  if {$iterm ne "" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set cell [$iterm getInst]
+    return [concat [list $cell] [buffer_chain [[$cell findITerm CLK] getNet]]]
+  }
+  return [buffer_chain $net]
+}
+
+# A macro's clock pin: the macro's own clock buffer, where it drives that
+# macro's clock pins alone, and the buffers of one sink each ahead of it
+# (each copy's issue lag): the cells whose delay reaches this macro alone
+proc macro_chain {inst pin} {
+  set clock [$inst findITerm $pin]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return {}
+  }
+  set net [$clock getNet]
+  set iterm [driver $net]
+  if {$iterm eq "" || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set cell [$iterm getInst]
+  if {![string match BUF* [[$cell getMaster] getName]]} {
+    return {}
+  }
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && [$sink getInst] ne $inst} {
+      return {}
+    }
+  }
+  return [concat [list $cell] [buffer_chain [[$cell findITerm A] getNet]]]
 }
 
 # Every clock pin that a clock cell reaches, as timing pins: registers' and
@@ -435,15 +466,36 @@ if {$step eq "pick"} {
   set skew_bound [expr {$earliest + $::env(BALANCE_SKEW)}]
   set late_bound [expr {min($skew_bound, $mean + $::env(BALANCE_PORT_SKEW))}]
   set tried [dict create]
-  # Endpoints first: a path end found before a swap dangles after it
-  set ends [lmap path [failing_paths 0] {get_property $path endpoint}]
-  foreach end $ends {
-    if {![is_register $end]} {
+  # Endpoints first, with the clock pin that captures each: a path end found
+  # before a swap dangles after it. A macro's input takes the chain of the
+  # macro clock pin that captures it; sign-off's port skew counts registers
+  # on port paths, so a macro's clock pin is held to the skew bound alone,
+  # which the own core clock skew check judges with the 24 macro clock pins
+  # (R26 read the read address of bank 1, copy 0 at -1.3 ps, and a scratch
+  # session on its database read +7.3 ps with that copy's clock buffer one
+  # Vt slower, hold into the macro at FF 12.9 ps)
+  set ends {}
+  foreach path [failing_paths 0] {
+    set clock_pin [get_property $path endpoint_clock_pin]
+    lappend ends [list [get_property $path endpoint] \
+      [expr {[llength $clock_pin] ? [get_property $clock_pin lib_pin_name] : ""}]]
+  }
+  foreach item $ends {
+    lassign $item end clock_pin
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {$inst eq "NULL"} {
       continue
     }
-    set register [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    set macro [[$inst getMaster] isBlock]
+    if {$macro && $clock_pin ne ""} {
+      set chain [macro_chain $inst $clock_pin]
+    } elseif {[is_register $end]} {
+      set chain [gate_chain $inst]
+    } else {
+      continue
+    }
     set endpoint [get_full_name $end]
-    foreach cell [gate_chain $register] {
+    foreach cell $chain {
       if {[get_property $end slack_max] >= $::env(ECO_SETUP_MARGIN)} {
         break
       }
@@ -465,7 +517,9 @@ if {$step eq "pick"} {
       # the sign-off configuration) are held to the skew bound alone
       set within 1
       foreach sink [sinks_under $cell] {
-        set bound [expr {[string match $::env(BALANCE_OFFSET) [get_full_name $sink]] ? $skew_bound : $late_bound}]
+        set apart [expr {[string match $::env(BALANCE_OFFSET) [get_full_name $sink]] ||
+                         [[[sta::sta_to_db_inst [get_cells -of_objects $sink]] getMaster] isBlock]}]
+        set bound [expr {$apart ? $skew_bound : $late_bound}]
         if {[arrival $sink] > $bound} {
           set within 0
         }

@@ -37,7 +37,7 @@ glaslyn_prf_1067,hold_slack_ns,0.005028
 glaslyn_prf_1067,max_delays_ns,1.9375
 glaslyn_prf_1067,period_ns,0.9375
 glaslyn_prf_1067,power_mw,145.838
-glaslyn_prf_1067,setup_slack_ns,-0.001319
+glaslyn_prf_1067,setup_slack_ns,0.001871
 glaslyn_prf_1067,synth_cells,49105
 glaslyn_prf_1067,timed_endpoints,23224
 glaslyn_prf_1067,wire_length_um,571075

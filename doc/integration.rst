@@ -226,13 +226,13 @@ files stand without the project's scripts. The ECO revision's SDC files carry
 The views of R14's final database (base revision) were written by
 ``make views-base`` with three sessions side by side on one thread each, in
 476 s, those of R18's final database (ECO revision) by ``make views-eco
--j 3`` in 249 s, and those of R26's final database (speed grade, variant
+-j 3`` in 249 s, and those of R27's final database (speed grade, variant
 ``speed1067_closed4``) by ``make views-speed`` in about 3 minutes. Their sizes are
 listed below. The speed grade's SDC files carry its 937.5 ps period, 10 ps
 of hold uncertainty and 85 ps transition limit.
 
 ==========================  ============  ============  =====================
-File                        Base (R14)    ECO (R18)     Speed grade (R26)
+File                        Base (R14)    ECO (R18)     Speed grade (R27)
 ==========================  ============  ============  =====================
 ``glaslyn_prf.gds``         105.5 MB      106.6 MB      118.2 MB
 ``glaslyn_prf.lef``         268 kB        268 kB        268 kB
@@ -246,8 +246,8 @@ each ``.spef``              139.3 MB      140.9 MB      150.3 MB
 The ECO revision's LEF equals the base's byte for byte, since the ECO keeps
 the outline, the pins and the grid. The speed grade keeps them too, and
 whether its LEF equals the base's byte for byte was not compared, since the
-base's views are not in this build. The speed grade's views come from a
-database that is not signed off (section 12).
+base's views are not in this build. The speed grade's views come from the
+database that R27 signed off (section 12).
 
 10. Estimates
 =============
@@ -297,14 +297,15 @@ transition limit of 85 ps, on the clock network as well. Its arbiter carries
 a change that resolves the two-read grants at once, proven equivalent to the
 base's (plan, section 10.3).
 
-The grade's final database is that of run R26: the routed tree of R22,
+The grade's final database is that of run R27: the routed tree of R22,
 three closing rounds and, between the second and the third, its critical
 registers given a faster Vt (plan, section 10.10), then the balance step and
 a fourth closing round (plan, section 10.11). Its whole sign-off run ended
-SIGNOFF OPEN, so the grade is not signed off: setup misses by 1.3 ps at SS
-on one path, from ``equal_q[1]`` of the arbiter's slot 2 to ``raddr_in[3]``
-of bank 1, copy 0. Every other sign-off check passes, transition on every
-pin and port skew included.
+SIGNOFF PASS: setup at SS +1.87 ps, hold at FF +5.0 ps, no pin over 85 ps
+at any corner, port skew 26.5 ps at SS. The balance step clocks copy 0 of
+bank 1 about 10 ps later than R26 did (364 ps at SS, by the Vt of that
+copy's clock buffer), so that its read address, reached from the arbiter,
+meets setup; hold into that copy at FF keeps 12.9 ps.
 
 The arbiter's 422 issue registers (``u_arbiter.gen_slot[*]``) are clocked
 about 30 ps after the other registers at SS (up to 76 ps after the mean
@@ -313,8 +314,7 @@ them; sign-off lists them as clocked apart for pin timing. A top that
 times the block from its Liberty views sees this in the issue pins' setup
 and hold arcs; one that times it flat must keep the block's clock network
 as built. A top that takes the grade's views gets the port budgets of plan
-section 10.1, which the block misses at SS on one internal path only. Its
-views (section 9) serve floorplanning and timing at the top, not tape-out.
+section 10.1.
 
 12.1 Spare gates
 ----------------
@@ -355,7 +355,7 @@ revision is not signed off. Its data pins are all within 85 ps at SS, TT and
 FF (the project's own data transition check), and its clock-pin slew at TT is
 58.3 ps against 60 ps.
 
-Release 1.1, the speed grade, has not been made. Its latest whole sign-off
-run (R26) is open on setup at SS by 1.3 ps on one path (section 12), so
-neither the clean-checkout build of its part of ``make signoff`` nor
-``signoff run --release`` on its configuration has been run for it.
+Release 1.1, the speed grade, has not been made. Its whole sign-off run R27
+passed on the development build (section 12); the clean-checkout build of
+its part of ``make signoff`` and ``signoff run --release`` on its
+configuration have not been run to their end.

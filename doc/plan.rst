@@ -1102,20 +1102,26 @@ Hold buffers out (R26, pick)           -13.0     -24.7      --
 Gates later (R26, pick)                -5.1      -7.3       --
 Latest gates earlier (R26, pick)       -5.1      -7.3       75.4
 Fourth closing round, routed (R26)     -1.3      -1.3       75.4
+Macro copy's clock later (R27, pick)   -2.0      -2.2       --
+Fourth closing round, routed (R27)     +1.87     0          75.4
 =====================================  ========  =========  ================
 
 Figures at SS from the balance stage's own extraction and the fourth round's
-final report. One endpoint is left, a macro read address reached from
+final report. R26 left one endpoint, a macro read address reached from
 ``equal_q[1]`` of slot 2: at the pick its path hid behind another register's
 (``equal_q[14]`` of slot 5, made faster), and once seen, that RVT
 register's faster Vt leaves a hold path at FF under the 5 ps margin whose
-every net is critical at SS, so the check steps it back. The next candidate
-is that macro copy's clock, which the balance step does not walk (it follows
-register clock pins only): a scratch session on R26's database with the
-copy's delay buffer ``issue_lag_79`` at RVT instead of LVT read setup at SS
-+1.87 ps with no endpoint missing (the address +5.05 ps, the copy's read
-path 156 ps) and hold into that macro at FF 13.5 ps. It has not been run
-through the flow.
+every net is critical at SS, so the check steps it back. The capturing side
+had the room instead: the macro copy's read path had 163.8 ps to spare. The
+balance step therefore walks a macro input's clock as it walks a register's
+(R27, runs/R27_macro_clock.rst): the copy's own clock buffer, which drives
+only that copy's clock pins, and the single-sink buffers ahead of it, held to
+the skew bound (sign-off's port skew counts registers on port paths). The
+copy's clock buffer at RVT took that address to +3.6 ps at the pick and the
+copy's clock from 354 to 364 ps at SS, inside the spread; after the fourth
+closing round, setup at SS reads +1.87 ps with no endpoint missing, hold
+into that copy at FF keeps 12.9 ps (a scratch session on R27's database and
+SPEF), and the grade's whole sign-off run passed.
 
 11. Open figures
 ================

@@ -80,12 +80,12 @@ stepping's rules from the start (10 ps hold uncertainty, 85 ps transition on
 every pin). It is built by `make speed` as a flow variant of its own and
 judged by `signoff/glaslyn_prf_1067.toml` on the locked limits
 `signoff/glaslyn_prf_1067.limits.toml` (plan, sections 10, 10.10 and 10.11).
-**It is not signed off, and release 1.1 has not been made.** Its latest
-whole sign-off run (R26, runs/R26_balance.rst, `--record`) ended SIGNOFF
-OPEN: 27 checks passed, transition on every pin and port skew among them,
-and one stands in signoff/pending: setup at SS, -1.3 ps on one endpoint, a
-macro read address reached from the arbiter's slot 2 (`equal_q[1]` to
-`raddr_in[3]` of bank 1, copy 0).
+Its latest whole sign-off run (R27, runs/R27_macro_clock.rst, `--record`,
+flow of commit 2182247 in the development build) ended **SIGNOFF PASS**:
+28 checks passed, setup at SS +1.87 ps with no endpoint missing, hold
++12.1 / +9.9 / +5.0 ps at SS / TT / FF, and no pin over 85 ps at any corner.
+**Release 1.1 has not been made:** the grade's part of `make signoff` from a
+clean checkout and `signoff run --release` have not been run to their end.
 
 The sign-off configuration lists the arbiter's 422 issue registers as
 clocked apart for pin timing (`[[timing.offset]]`, with its reason): the
@@ -93,7 +93,7 @@ issue lag below clocks them about 30 ps late so that the issue inputs reach
 them, and port skew then holds the other 1,899 port registers to the mean
 arrival (26.5 ps at SS against 46.9 ps).
 
-The grade's own checks (`make own-checks-speed`, R26) pass but one: scan
+The grade's own checks (`make own-checks-speed`, R27) pass but one: scan
 shift, four-state, SLVT share (7.8%), hold buffers (4.16% of cell area),
 idle power (14.6%) and the core clock skew over every sink (75.4 ps at SS
 against 80 ps, after the balance step brought the latest gates earlier)
@@ -119,14 +119,15 @@ its run record:
 | R24 | second closing round, critical registers to a faster Vt | -12.5 ps (sign-off) |
 | R25 | third closing round | -13.0 ps, TNS -26.1 ps (sign-off) |
 | R26 | hold buffers off the issue pins' paths, clock gates moved by the Vt of their cells, fourth closing round | -1.3 ps, 1 endpoint (sign-off) |
+| R27 | the balance step also walks a macro input's clock: the read address's macro copy clocked later by the Vt of its clock buffer | +1.87 ps, no endpoint missing (sign-off PASS) |
 
-What remains is one path from an RVT register of the arbiter to a macro
-read address; that register's faster Vt leaves a hold path at FF under the
-5 ps margin on nets that are all critical at SS. A scratch session with that
-macro copy's clock delay buffer at RVT read +1.87 ps at SS with no endpoint
-missing; it has not been run through the flow (plan, section 10.11). The
+R26 left one path, from an RVT register of the arbiter to a macro read
+address, whose register's faster Vt left a hold path at FF under the 5 ps
+margin on nets that are all critical at SS; R27 took the room on the
+capturing side instead, the macro copy's clock 10 ps later at SS (plan,
+section 10.11). The
 base and ECO stage keys are unchanged by the grade (`scripts/stage_keys.sh`
-gives the same ten keys on def6516 and on 2574727), so R17's
+gives the same ten keys on def6516 and on 9d9dcce), so R17's
 results still describe those two revisions.
 
 ## Targets
@@ -145,10 +146,10 @@ check passed but electrical, open on its `tool:` row; runs/signoff.csv holds
 its figures) on the closing round's database of commit 0bc6252's scripts,
 and from the ECO's own checks (`make own-checks-eco` by its parts) there.
 
-The speed grade's column comes from R26's whole sign-off run
-(`signoff run signoff/glaslyn_prf_1067.toml --record`, SIGNOFF OPEN; its rows
+The speed grade's column comes from R27's whole sign-off run
+(`signoff run signoff/glaslyn_prf_1067.toml --record`, SIGNOFF PASS; its rows
 are in runs/signoff.csv) on the grade's final database (variant
-`speed1067_closed4`, flow of commit 2574727),
+`speed1067_closed4`, flow of commit 2182247),
 and from the grade's own checks (`make own-checks-speed`) on the same
 database. Its limits are those
 of the base but 937.5 ps, 10 ps hold uncertainty, 85 ps transition, a port
@@ -156,28 +157,28 @@ skew limit of 46.9 ps (5% of the period) and 2.86 mW per macro.
 
 | Target | Limit | Base revision | Run | ECO revision | 1,067 MHz grade |
 |---|---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R26 sign-off) |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R27 sign-off) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
-| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,105 with the arbiter change (R26 sign-off) |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | **-1.3 ps (slot 2 `equal_q[1]` to a macro read address), 1 endpoint, open** (R26 sign-off) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +12.1 / +9.9 / +5.0 ps with 10 ps uncertainty (R26 sign-off) |
-| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R26 sign-off) |
-| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R26 sign-off) |
-| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | 26.5 / 19.3 / 17.4 ps at SS / TT / FF, with the 422 issue registers listed as clocked apart for pin timing (R26 sign-off; R25 read 61.3 ps at SS with them) |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | 75.4 / 55.5 / 48.2 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (R26 own check; R25 read 86.6 ps at SS) |
-| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R26 sign-off) |
-| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 7.8% of 67,883 cells (R26 own check) |
-| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R26 sign-off) |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.35 mW at TT) (R26 own check) |
-| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | 4.16% (4,634 buffers) (R26 own check) |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R26 sign-off) |
+| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,105 with the arbiter change (R27 sign-off) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | +1.87 ps (res_tag[23] to a bypass hit register), no endpoint missing (R27 sign-off; R26 read -1.3 ps) |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +12.1 / +9.9 / +5.0 ps with 10 ps uncertainty (R27 sign-off) |
+| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R27 sign-off) |
+| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R27 sign-off) |
+| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | 26.5 / 19.3 / 17.4 ps at SS / TT / FF, with the 422 issue registers listed as clocked apart for pin timing (R27 sign-off; R25 read 61.3 ps at SS with them) |
+| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | 75.4 / 55.5 / 48.2 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (R27 own check; R25 read 86.6 ps at SS) |
+| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R27 sign-off) |
+| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 7.8% of 67,883 cells (R27 own check) |
+| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R27 sign-off) |
+| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.35 mW at TT) (R27 own check) |
+| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | 4.16% (4,634 buffers) (R27 own check) |
+| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R27 sign-off) |
 | Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R26) |
-| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,701 nets open (R26 sign-off) |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | clean (R26 sign-off) |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R26 sign-off) |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R26 sign-off) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R26 sign-off) |
+| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R27) |
+| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,701 nets open (R27 sign-off) |
+| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | clean (R27 sign-off) |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R27 sign-off) |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R27 sign-off) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R27 sign-off) |
 
 The one surviving mutant inverts the reset value of the clear-counters pulse
 register, which clears counters and lane errors that the same reset has just

@@ -356,6 +356,6 @@ FF (the project's own data transition check), and its clock-pin slew at TT is
 58.3 ps against 60 ps.
 
 Release 1.1, the speed grade, has not been made. Its whole sign-off run R27
-passed on the development build (section 12); the clean-checkout build of
-its part of ``make signoff`` and ``signoff run --release`` on its
-configuration have not been run to their end.
+passed on the development build (section 12). The clean-checkout build of
+its part of ``make signoff`` (run R28) had reached its third closing round,
+and ``signoff run --release`` on its configuration has not run.

@@ -63,4 +63,5 @@ R24   (same) registers' Vt        sign-off      -12.5     -46.1      +1.1       
 R25   third closing round         sign-off      -13.0     -26.1      +5.0       --        0       68,715       8,430 (sign-off)
 R26   balance, 4th closing round  sign-off      -1.3      -1.3       +5.0       --        0       68,721       8,431 (sign-off)
 R27   balance with macro clocks   sign-off      +1.87     0          +5.0       --        0       68,721       8,431 (sign-off)
+R28   clean checkout, partial     routed        +2.73     0          +5.17      --        0       see record   see record
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

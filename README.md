@@ -85,7 +85,10 @@ flow of commit 2182247 in the development build) ended **SIGNOFF PASS**:
 28 checks passed, setup at SS +1.87 ps with no endpoint missing, hold
 +12.1 / +9.9 / +5.0 ps at SS / TT / FF, and no pin over 85 ps at any corner.
 **Release 1.1 has not been made:** the grade's part of `make signoff` from a
-clean checkout and `signoff run --release` have not been run to their end.
+clean checkout (R28, runs/R28_release_build.rst) had reached its third
+closing round, and `signoff run --release` has not run. That build routed
+apart from the development build's from detailed routing on, so it is a
+database of its own, which sign-off has yet to judge.
 
 The sign-off configuration lists the arbiter's 422 issue registers as
 clocked apart for pin timing (`[[timing.offset]]`, with its reason): the

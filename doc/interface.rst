@@ -35,8 +35,10 @@ Slots 0 to 3 carry ALU ops and slots 4 and 5 address ops. Result lane *k*
 A register tag is 9 bits. Tag bits [8:6] give the bank and bits [5:0] the
 entry. Bank *k* holds exactly the registers that result lane *k* writes. A tag
 whose bank field is 6 or 7 names no register. A source with such a tag never
-hits the bypass and its file value is never used, and as a result or a
-destination it counts as wrong-bank.
+hits the bypass and its file value is never used, so its op is never
+delivered. The arbiter treats banks 6 and 7 as banks of two ports that read no
+macro and are not counted in CNT_GRANTS. As a result or a destination such a
+tag counts as wrong-bank.
 
 2. Ports
 ========
@@ -334,8 +336,9 @@ In OS cycle *o*, every valid source of every valid op that is not a reissue
 trains the counter of entry ``iss_pidx`` and of its source position: up when
 the source had a bypass hit, down otherwise, whether the op is delivered or
 replayed, and whatever its prediction was. The update is written at edge
-*o+1*. When several ops of one group name one entry, only the lowest slot's op
-updates it, and a counter whose source is invalid in that op is unchanged.
+*o+1*. When several ops of one group that train name one entry, only the
+lowest slot's op among them updates it, and a counter whose source is invalid
+in that op is unchanged.
 A lookup sampled at edge *o+1* reads the value before the update.
 Training runs whatever the value of CTRL.pred_enable.
 
@@ -350,11 +353,13 @@ given below.
 resets the core domain, but a counter read or CMD write in progress may then
 complete with another transfer's acknowledge, and its outcome is undefined.
 Let edge *a* be the first core_clk edge at which core_rst_n is sampled low, and edge *r* the first at which it is sampled high again.
-Issue, result and lookup inputs sampled at edges *a* to *r* are dropped, and
-those sampled at edge *r+1* and later are accepted. ``opd_valid``,
+Issue inputs and result tags sampled at edges *a* to *r*, and lookups sampled
+at edges *a+1* to *r*, are dropped, and those sampled at edge *r+1* and later
+are accepted. Edge *a* otherwise acts as usual. It writes the data of a result
+whose tag was sampled before it, and in cycle *a+1* the ports show the ops
+whose OS edge is *a* and the lookups sampled at edge *a*. ``opd_valid``,
 ``rpl_valid`` and ``prd_valid`` are cleared at edge *a+1*, so they are low
-from cycle *a+2* until ops issued after the release come out. In cycle *a+1*
-they may still show ops issued before edge *a*. Ops in flight are dropped
+from cycle *a+2* until ops issued after the release come out. Ops in flight are dropped
 without replay. The predictor, the held results, the scoreboard, the kept
 destinations, the sticky errors and the event counters return to their reset
 values. The macros are not written. The mode bits seen by the core are not
@@ -362,14 +367,16 @@ disturbed by a core reset. ``rpl_id``,
 ``rpl_cause`` and ``opd_data`` have no reset. They keep their value through a
 core reset and are unknown until first loaded.
 
-**Fabric reset.** Let edge *f* be the first fab_clk edge at which fab_rst_n is
-sampled high after being low. The first address phase accepted is the one
-sampled at edge *f+1*. A selected transfer whose address phase is sampled
-while the registered fabric reset is active, or that is in its data phase when
-it becomes active, ends with an ERROR response. Otherwise ``ahb_hreadyout`` is
-high during the fabric reset, from its third fab_clk edge on. CTRL returns to its reset value, and the core
-sees the reset values of the mode bits two to three core cycles after the
-first fabric edge of the reset. A fabric reset fires no command.
+**Fabric reset.** Let edge *e* be the first fab_clk edge at which fab_rst_n
+is sampled low, and edge *f* the first at which it is sampled high again. The
+registered fabric reset acts at edges *e+1* to *f*. The first address phase
+accepted is the one sampled at edge *f+1*. A selected transfer whose address
+phase is sampled at edges *e+1* to *f*, or that is still waiting with
+``ahb_hreadyout`` low in cycle *e+1*, ends with an ERROR response. A transfer
+that completes at edge *e+1* keeps its response. Otherwise ``ahb_hreadyout``
+is high from edge *e+2* on. CTRL returns to its reset value at edge *e+1*, and
+the core sees the reset values of the mode bits two to three core cycles after
+that edge. A fabric reset fires no command.
 
 4. Control registers
 ====================
@@ -393,7 +400,8 @@ section 4.3 gives the effect of the others.
 * a counter read or a CMD write that has waited 16 fab_clk cycles without an
   acknowledge from the core domain.
 
-Reads of CTRL, ID and STATUS and writes of CTRL complete with no wait state.
+Reads of CTRL, CMD, ID and STATUS and writes of CTRL complete with no wait
+state.
 Counter reads and CMD writes wait for a four-phase handshake with the core
 domain and typically take 4 to 7 fab_clk cycles.
 
@@ -408,7 +416,7 @@ Offset  Name             Access  Contents
 0x000   ID               RO      0x4750_0100 + HELD_STAGES
 0x004   CTRL             RW      bit 0 pred_enable (reset 1), bit 1 count_enable (reset 1)
 0x008   CMD              WO      bit 0 clear predictor, bit 1 clear counters; reads 0
-0x00C   STATUS           RO      bit 0 core_reset, bit 1 command busy, bits [13:8] wrong-bank result per lane
+0x00C   STATUS           RO      bit 0 core_reset, bit 1 command busy (a CMD request or its acknowledge is up), bits [13:8] wrong-bank result per lane
 0x010   CNT_ISSUED       RO      valid ops accepted
 0x014   CNT_DELIVERED    RO      ops delivered
 0x018   CNT_DENIED       RO      replays with cause port denied
@@ -424,11 +432,14 @@ Unused bits read 0 and writes to them are ignored. The counters are 32 bits
 wide, count in the core domain while CTRL.count_enable is 1, and wrap. Each
 adds the number of its events in a cycle (up to 6 or 12). The sticky lane
 error bits are set by a wrong-bank result on their lane and cleared by the
-clear counters command and by core reset. A CTRL write reaches the core
+clear counters command and by core reset. They and the busy bit are unknown
+until the core domain is first reset. A CTRL write reaches the core
 through two-register synchronizers, so its effect starts two to three core
-cycles after the data phase. Each event reaches its counter a fixed number of
-cycles after it happens, and the delays differ between counters, so one
-snapshot can count an op as issued before it counts its outcome.
+cycles after the data phase. An op issued at edge *t* is counted in
+CNT_ISSUED at edge *t+2* and in CNT_GRANTS at edge *t+3*, its outcome and
+operands at edge *o+1*, and a wrong-bank destination or result at the second
+edge after its issue or tag edge. A snapshot taken at a core edge holds the
+counts of the edges before it.
 
 4.3 Commands and counter reads
 ------------------------------
@@ -439,7 +450,8 @@ acknowledge, which falls when the request falls. The write completes with OKAY
 once the acknowledge is seen. Clear predictor sets all counters of the
 predictor to their reset value, and clear counters sets every event counter
 and the sticky lane errors to 0, at one core edge. A CMD write with no bit set
-completes after one wait state without a handshake.
+completes after one wait state without a handshake, or with ERROR while the
+fabric sees the core domain in reset.
 
 A counter read raises a snapshot request. When the core domain acts on it, it
 copies the addressed counter into a snapshot register, which stays still until
@@ -470,24 +482,26 @@ fire a command.
 The outcome wherever two requests meet on one address or resource is given
 below.
 
-=========================================================  =============================================================
-Collision                                                  Outcome
-=========================================================  =============================================================
-Two sources of one op name one register                    one file read; read count 1 if both need the file
-Sources of several ops of a group name one register        one port serves all of them (section 3.4)
-A read and a write of one macro address on one edge        the read value is taken from held stage 1 (write-through)
-Several results of one register on one lane                the youngest wins (live over held 1 over held 2 ...)
-A register held and in the file                            the held value wins
-Several ops of a group train one predictor entry           the lowest slot's op updates it
-A lookup and a training write of one entry in one cycle    the lookup returns the value before the update
-A set and a clear of one scoreboard bit on one edge        the clear wins
-A replay at edge *o* and a result tag of its destination   the tag is dropped at edge *o+1* on the op's own lane, taken at any other edge (section 3.5)
-A counter read and a counter increment on one core edge    the snapshot holds the value before the increment
-A counter read or CMD write with core_clk stopped          ERROR after 16 fab_clk cycles of wait
-A counter read or CMD write with the core in reset         ERROR, without a wait
-A CMD write and an earlier command not yet acknowledged    the write waits for it within the 16-cycle limit (section 4.3)
-A core reset during a counter read                         ERROR once the fabric sees the core reset, or OKAY if the core acts again first
-A fabric reset during a counter read or CMD write          ERROR; the command may already have acted, the reset fires none
-A clear counters command and an increment on one edge      the counter becomes 0
-The order of results on different lanes                    free; lanes are independent
-=========================================================  =============================================================
+=======================================================================================  =============================================================
+Collision                                                                                Outcome
+=======================================================================================  =============================================================
+Two sources of one op name one register                                                  one file read; read count 1 if both need the file
+Sources of several ops of a group name one register                                      one port serves all of them (section 3.4)
+A read and a write of one macro address on one edge                                      the read value is taken from held stage 1 (write-through)
+Several results of one register on one lane                                              the youngest wins (live over held 1 over held 2 ...)
+A register held and in the file                                                          the held value wins
+Several ops of a group train one predictor entry                                         the lowest slot's op updates it
+A lookup and a training write of one entry in one cycle                                  the lookup returns the value before the update
+A set and a clear of one scoreboard bit on one edge                                      the clear wins
+A replay at edge *o* and a result tag of its destination                                 the tag is dropped at edge *o+1* on the op's own lane, taken at any other edge (section 3.5)
+A counter read and a counter increment on one core edge                                  the snapshot holds the value before the increment
+A counter read or CMD write with core_clk stopped                                        ERROR after 16 fab_clk cycles of wait
+A counter read or CMD write with the core in reset                                       ERROR, without a wait
+A CMD write and an earlier command not yet acknowledged                                  the write waits for it within the 16-cycle limit (section 4.3)
+A core reset during a counter read                                                       ERROR once the fabric sees the core reset, or OKAY if the core acts again first
+A fabric reset during a counter read or CMD write                                        ERROR; the command may already have acted, the reset fires none
+A clear counters command and an increment on one edge                                    the counter becomes 0
+A clear counters command and a wrong-bank result that sets a lane error bit on one edge  the bit becomes 0
+A clear predictor and a training write or a lookup of one entry on one edge              the entry takes its reset value, and the lookup returns the value before the clear
+The order of results on different lanes                                                  free; lanes are independent
+=======================================================================================  =============================================================

@@ -73,8 +73,8 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=ahb",
-      "+test=replayed_result",
-      "+test=fab_reset_read,timed_out_read",
+      "+test=replayed_result,short_reset_counters",
+      "+test=fab_reset_read,timed_out_read,cmd_stopped_clock",
       "+test=cases +cases=tests/cases/conflicts.hex,tests/cases/core_reset.hex,tests/cases/producer_two_ahead.hex,tests/cases/random.hex,tests/cases/reissue_bypass_miss.hex,tests/cases/replayed_producer.hex,tests/cases/training.hex,tests/cases/workload.hex,tests/cases/wrong_bank.hex"
     ]
   },

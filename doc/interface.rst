@@ -449,7 +449,9 @@ synchronized copy is up and the core's acknowledge is low, and then raises the
 acknowledge, which falls when the request falls. The write completes with OKAY
 once the acknowledge is seen. Clear predictor sets all counters of the
 predictor to their reset value, and clear counters sets every event counter
-and the sticky lane errors to 0, at one core edge. A CMD write with no bit set
+and the sticky lane errors to 0, at the core edge that raises the
+acknowledge. A write that ends OKAY has therefore taken effect, even when core_clk
+stops right after that edge. A CMD write with no bit set
 completes after one wait state without a handshake, or with ERROR while the
 fabric sees the core domain in reset.
 

@@ -173,6 +173,7 @@ module glaslyn_prf
 
   prf_read_xbar u_read_xbar (
     .clock          (core_clk),
+    .reset          (core_reset),
     .test_enable    (scan_en),
     .request_valid  (request_valid),
     .request_any    (request_any),

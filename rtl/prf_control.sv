@@ -147,7 +147,11 @@ module prf_control (
     .data_out ({count_enable, pred_enable})
   );
 
-  prf_handshake u_command_handshake (
+  // The commands act through the registered pulses below, so the command
+  // acknowledge rises at the edge at which they act
+  prf_handshake #(
+    .REGISTERED_ACTION (1'b1)
+  ) u_command_handshake (
     .clock       (core_clk),
     .reset       (core_reset),
     .request     (command_request),
@@ -167,6 +171,7 @@ module prf_control (
   // Command pulses
   // -----------------------------------------------------------------------------
 
+  // Each pulse acts at the edge that raises the command acknowledge
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       clear_predictor <= 1'b0;

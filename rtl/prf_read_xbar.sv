@@ -6,6 +6,7 @@ module prf_read_xbar
   import prf_pkg::*;
 (
   input  logic                             clock,
+  input  logic                             reset,
   input  logic                             test_enable,
 
   input  logic [SLOTS-1:0]                 request_valid,
@@ -37,8 +38,10 @@ module prf_read_xbar
   logic [BANKS-1:0]       select_bank_q  [SOURCES];
   logic                   address_clock;
 
+  // Cleared in core reset, so that the ports of an op dropped by the reset
+  // never reach CNT_GRANTS
   always_ff @(posedge clock)
-    port_enable_q <= read_enable;
+    port_enable_q <= {PORTS{~reset}} & read_enable;
 
   prf_clock_gate u_address_gate (
     .clock       (clock),

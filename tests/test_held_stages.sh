@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 
 BUILD=${HELD_BUILD:-build/held_stages}
 RUNS=("+test=workload" "+test=random +seed=1" "+test=random +seed=5" "+test=replay"
-      "+test=edges" "+test=core_reset" "+test=fab_reset" "+test=ahb")
+      "+test=edges" "+test=core_reset" "+test=fab_reset" "+test=ahb" "+test=cmd_stopped_clock"
+      "+test=short_reset_counters")
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 THREADS=${THREADS:-4}
 RTL=${HELD_RTL:-$(ls rtl/*.sv | grep -v '/prf_pkg.sv$')}

@@ -75,15 +75,15 @@ ci-early:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The base and ECO revisions and the 1,067 MHz grade from a clean checkout to
-# GDS, each with the command and then its own checks. Every step runs whatever
-# the verdict before it, so that each check writes or clears its pending row.
+# The base and ECO revisions from a clean checkout to GDS, each with the
+# command and then its own checks. Every step runs whatever the verdict before
+# it, so that each check writes or clears its pending row. The deferred
+# 1,067 MHz grade is built apart, by make signoff-speed.
 signoff: close
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/glaslyn_prf || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-speed || status=1; \
 	exit $$status
 
 signoff-early: place

@@ -120,6 +120,72 @@ foreach net [ungated_clock_nets $root] {
 utl::info FLW 37 "$split_count free register buffers"
 
 # -----------------------------------------------------------------------------
+# Wide branch nets
+# -----------------------------------------------------------------------------
+
+# On R29's tree two nets of the third level each drove 12 leaf buffers (BUFx24)
+# over 150 to 170 um of M4 and M5. The tree's own repair judged them on the M5
+# estimate, but the routed extraction put their far leaf inputs at 121 to
+# 161 ps against the 100 ps limit. A net that drives more than eight buffers
+# is therefore split in two along its longer side, and the half away from its
+# driver gets a copy of the driver, fed from the same net, so every leaf keeps
+# the same number of levels.
+set wide_count 0
+foreach net [ungated_clock_nets $root] {
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    } else {
+      incr other
+    }
+  }
+  if {$other > 0 || [llength $loads] <= 8} {
+    continue
+  }
+
+  # Halves by the median of the longer side
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set half  [expr {[llength $sorted] / 2}]
+  set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set upper [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  set driver_position [lindex [[$driver getInst] getLocation] $axis]
+  set far [expr {abs($driver_position - [lindex $sorted 0 1]) > abs($driver_position - [lindex $sorted end 1]) ?
+                 $lower : $upper}]
+
+  set x 0.0
+  set y 0.0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / double([llength $far])}]
+    set y [expr {$y + $load_y / double([llength $far])}]
+  }
+  incr wide_count
+  set input [[[$driver getInst] findITerm A] getNet]
+  add_clock_buffer [[[$driver getInst] getMaster] getName] $input $far clock_split_$wide_count $x $y
+}
+utl::info FLW 38 "$wide_count wide branch nets split"
+
+# -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
 

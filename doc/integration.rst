@@ -287,6 +287,10 @@ items below, which the SoC must take from elsewhere or do without.
 12. Speed grade at 1,067 MHz
 ============================
 
+The speed grade is deferred. What this section gives of it was built on the
+RTL before commit 623cd88, whose command handshake and read port enables
+differ, and the grade has not been built on the current RTL.
+
 The speed grade is the same block with ``core_clk`` at 937.5 ps (1,066.625 MHz,
 locked 1:8 to the 8,533 MT/s data rate), built by ``make speed`` as a flow
 variant of its own. It keeps the function at every port, the pins, the die
@@ -355,7 +359,15 @@ revision is not signed off. Its data pins are all within 85 ps at SS, TT and
 FF (the project's own data transition check), and its clock-pin slew at TT is
 58.3 ps against 60 ps.
 
-Release 1.1, the speed grade, has not been made. Its whole sign-off run R27
-passed on the development build (section 12). The clean-checkout build of
-its part of ``make signoff`` (run R28) had reached its third closing round,
-and ``signoff run --release`` on its configuration has not run.
+Release 1.0's RTL carries the two core-domain faults that commit 623cd88
+mended (interface specification, sections 3.7 and 4.3). A CMD write that
+ends OKAY may not have cleared yet when ``core_clk`` stops right after the
+acknowledge, and after a one-cycle core reset CNT_GRANTS may count the ports
+of an op issued at the reset's first edge. A design that takes release 1.0
+must restart ``core_clk`` before it relies on a clear, and must not read
+CNT_GRANTS after a core reset shorter than the four fab_clk cycles that
+section 3.7 of the interface specification requires.
+
+No release of the mended RTL has been made: its base revision is not signed
+off yet (runs R29 and R30), and its ECO revision has not been built. The
+speed grade has no release (section 12).

@@ -6,8 +6,8 @@ Each run of the flow that decided something is listed below, newest last.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps of
 setup uncertainty, and hold at the fast corner, from the flow's own reports.
 Area is standard-cell area without fill or taps. A dash means the stage was
-not reached. Each run has a record of its own in this folder. Rows from R19
-on are the 1,067 MHz speed grade, at 937.5 ps with 10 ps of hold
+not reached. Each run has a record of its own in this folder. Rows R19 to
+R28 are the 1,067 MHz speed grade, at 937.5 ps with 10 ps of hold
 uncertainty, and its tree and global route rows use the stage's own wire
 estimate of the clock nets and global routing parasitics respectively.
 
@@ -64,4 +64,5 @@ R25   third closing round         sign-off      -13.0     -26.1      +5.0       
 R26   balance, 4th closing round  sign-off      -1.3      -1.3       +5.0       --        0       68,721       8,431 (sign-off)
 R27   balance with macro clocks   sign-off      +1.87     0          +5.0       --        0       68,721       8,431 (sign-off)
 R28   clean checkout, partial     routed        +2.73     0          +5.17      --        0       see record   see record
+R29   mended RTL, first pass      sign-off      -39.9     -40.6      -2.5       0         0       62,302       7,839 (sign-off)
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -18,23 +18,27 @@ twelve upright macros (dark grey) with the two copies of each bank facing
 across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: the base revision is signed off (SIGNOFF PASS, from a clean
-checkout in run R17 at 0bc6252, as in R14); the ECO revision is not
-(SIGNOFF OPEN, run R18, on one `tool:` item).** The RTL is frozen. The
-closing round (`make close`) repairs hold at FF and SS, transition and setup
-on the routed database from its SPEF, routes only the nets it changed, and
-mends the routed result's last misses by Vt swaps alone. R14's whole
-sign-off run on its database ended SIGNOFF PASS and wrote runs/signoff.csv
-(worst setup +5.2 ps, worst hold +5.0 ps; runs/R14_close_on_route.rst). In
-R17, `make signoff` in a clean clone whose build folder started empty (R16)
-rebuilt that database exactly (netlist byte for byte, DEF but for its
-comments), its whole sign-off run ended SIGNOFF PASS with the record check
-passed, and every own check passed (runs/R17_clean_signoff.rst). The same
-command then built the ECO revision from that clean base, and gave R18's
-ECO database byte for byte and the same verdict, SIGNOFF OPEN.
+**Status: on the current RTL neither revision is signed off.** Commit
+623cd88 mended two faults of the core domain (interface specification,
+sections 3.7 and 4.3): a CMD write could end OKAY one core edge before its
+clear acted, and after a one-cycle core reset CNT_GRANTS counted the ports
+of a dropped op. The first full run of the base revision on that RTL (R29,
+runs/R29_core_domain_fix.rst) ended SIGNOFF FAIL on its clock tree, whose
+widest branch nets put leaf buffer inputs at up to 161 ps after routing;
+the tree stage now splits such nets (3a0090c), and the run from the tree
+stage on (R30, runs/R30_split_tree.rst) is recorded there. The ECO revision
+has not been built on this RTL. The closing round (`make close`) repairs
+hold at FF and SS, transition and setup on the routed database from its
+SPEF, routes only the nets it changed, and mends the routed result's last
+misses by Vt swaps alone.
 
-The ECO revision (runs/R15_eco_revision.rst, runs/R18_eco_split.rst) is
-routed clean: the ECO round on a copy of R14's final database, then the
+On the RTL before 623cd88, the base revision was signed off (SIGNOFF PASS,
+R14, and from a clean checkout in R17 at 0bc6252) and the ECO revision was
+not (SIGNOFF OPEN, R18, on one `tool:` item); release 1.0 below is that
+state.
+
+The ECO revision of release 1.0 (runs/R15_eco_revision.rst,
+runs/R18_eco_split.rst) is routed clean: the ECO round on a copy of R14's final database, then the
 base's closing round on the ECO round's routed database, which in R18 also
 put a repeater halfway along each long net whose routed wire kept a data pin
 over 85 ps. R18's whole sign-off run of the ECO revision ended **SIGNOFF
@@ -70,9 +74,19 @@ on that build:
 
 So release 1.0 delivers a signed-off base revision and an ECO revision that
 is not signed off, on the open item above. Both revisions' views
-(`make views`) were built from the same clean checkout.
+(`make views`) were built from the same clean checkout. Its RTL carries the
+two core-domain faults that 623cd88 mended: a CMD write that ends OKAY may
+not have cleared yet if `core_clk` stops right after the acknowledge, and
+after a one-cycle core reset CNT_GRANTS may count the ports of an op issued
+at the reset's first edge. No release of the mended RTL has been made.
 
-## Speed grade at 1,067 MHz
+## Speed grade at 1,067 MHz (deferred)
+
+The speed grade is deferred. Every figure of it below comes from the RTL
+before commit 623cd88, which changed the command handshake and the read
+port enables of the core domain; the grade has not been built or judged on
+the current RTL, and it has no release. `make signoff` no longer builds it,
+and `make signoff-speed` would build and judge it on the current RTL.
 
 The speed grade is the same block with `core_clk` at 937.5 ps (1,066.625 MHz,
 locked 1:8 to the 8,533 MT/s data rate), the same pins and die, and the next
@@ -84,11 +98,8 @@ Its latest whole sign-off run (R27, runs/R27_macro_clock.rst, `--record`,
 flow of commit 2182247 in the development build) ended **SIGNOFF PASS**:
 28 checks passed, setup at SS +1.87 ps with no endpoint missing, hold
 +12.1 / +9.9 / +5.0 ps at SS / TT / FF, and no pin over 85 ps at any corner.
-**Release 1.1 has not been made:** the grade's part of `make signoff` from a
-clean checkout (R28, runs/R28_release_build.rst) had reached its third
-closing round, and `signoff run --release` has not run. That build routed
-apart from the development build's from detailed routing on, so it is a
-database of its own, which sign-off has yet to judge.
+Its build from a clean checkout (R28, runs/R28_release_build.rst) stopped
+in its third closing round, and `signoff run --release` never ran on it.
 
 The sign-off configuration lists the arbiter's 422 issue registers as
 clocked apart for pin timing (`[[timing.offset]]`, with its reason): the
@@ -136,7 +147,9 @@ results still describe those two revisions.
 ## Targets
 
 The targets of the statement of work are compared below with the latest
-measured figure of each revision. Base figures come from R14's third whole
+signed-off or recorded figure of each revision. Except where a cell names
+R29, every figure was measured on the RTL before 623cd88, that of release
+1.0; the current RTL's runs are in their records. Base figures come from R14's third whole
 sign-off run (`signoff run signoff/glaslyn_prf.toml --record`, SIGNOFF PASS;
 its runs/signoff.csv is committed in 440bcb7) on the closing round's final
 database, and from the own checks (`make own-checks`) on the same database.
@@ -181,11 +194,17 @@ skew limit of 46.9 ps (5% of the period) and 2.86 mW per macro.
 | DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | clean (R27 sign-off) |
 | Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R27 sign-off) |
 | Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R27 sign-off) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R14 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R27 sign-off) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the current RTL (R14: 29 of 30, 20 of 20) | R29 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R27 sign-off) |
 
-The one surviving mutant inverts the reset value of the clear-counters pulse
-register, which clears counters and lane errors that the same reset has just
-cleared, so no port can show it.
+Two mutants survive on the current RTL (R29's sign-off run). One inverts
+the reset value of the clear-counters pulse register, which clears counters
+and lane errors that the same reset has just cleared, so no port can show
+it. The other loads the held command bits into the command register in
+every cycle that raises no request, instead of at the raise. It differs
+only after a CMD write that ended with ERROR while its request stayed up,
+when the core may then act on that request with the next write's bits,
+which the interface specification (section 4.3) allows, so no test within
+the specification can tell it apart.
 
 There is one level, flat, so the block's own timing is its flat timing.
 
@@ -206,13 +225,13 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make repair` | R13's repair stage, kept for comparison and outside `make all`: hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, with every signal net routed again on its kept guide, into the variant `base_repaired` |
 | `make close` | the closing round on the routed database, into the variant `base_closed`, which sign-off judges: hold at FF and at SS (`flow/eco.tcl`), transition by stronger drivers and a few buffers and setup by Vt swaps (`flow/eco_close.tcl`), all from the routed SPEF, then only the nets of new and changed cells routed again, every other cell and wire kept (`flow/eco_route.tcl`) |
 | `make timing-report` | each mode at SS and FF, one corner a session with the SPEF read before the SDC, as sign-off times it |
-| `make signoff` | the base and ECO revisions and the speed grade: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` and `make signoff-speed` |
+| `make signoff` | the base and ECO revisions: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |
 | `make own-checks` | scan shift simulation, four-state simulation, SLVT share, hold-buffer area, clock skew, utilization, ECO exposure and idle power |
 | `make eco` | the ECO revision on a copy of the closed base database, under the ECO's rules (10 ps hold uncertainty, 85 ps transition): the ECO round (hold at FF and SS, transition and setup at SS with hold again, hold again at FF, then only the changed nets routed and a Vt trim) into the variant `eco_round`, then the base's closing round again on that routed database into the variant `eco`, which sign-off judges |
 | `make signoff-eco` | the ECO revision, its sign-off run (`signoff/glaslyn_prf_eco.toml`) and its own checks: scan shift, the physical checks, idle power, data transition with the clock network aside, and the disturbance count |
 | `make speed`, `make speed-STAGE` | the 1,067 MHz speed grade to its final database, or through one flow stage (`speed-place`, `speed-cts`, `speed-route`, `speed-close`), in the variant `speed1067` with the grade's SDCs, patched arbiter, spare gates, LVT tree and resistance-aware routing; after the first closing round come `make speed-close2` (a second round, variant `speed1067_closed2`), `make speed-registers` (the critical registers' Vt, `speed/flops.tcl`, variant `speed1067_registers`) `make speed-close3` (a third round, variant `speed1067_closed3`), `make speed-balance` (hold buffers and clock gates, `speed/balance.tcl`, variant `speed1067_balance`) and `make speed-close4` (a fourth round, variant `speed1067_closed4`, which sign-off judges) |
-| `make signoff-speed` | the speed grade, its sign-off run (`signoff/glaslyn_prf_1067.toml`) and its own checks (`make own-checks-speed`: scan shift, four-state, the physical checks and idle power under keys of their own) |
+| `make signoff-speed` | the deferred speed grade, its sign-off run (`signoff/glaslyn_prf_1067.toml`) and its own checks (`make own-checks-speed`: scan shift, four-state, the physical checks and idle power under keys of their own) |
 | `make arbiter-equiv` | the grade's patched arbiter proven equivalent to the base's (Yosys, SAT) |
 | `make held-stages-speed` | the testbench at HELD_STAGES 1, 2 and 3 on the grade's RTL and period |
 | `make class-report` | worst setup slack and logic delay of each path class on one stage's database (`CLASS_STAGE`, default `3_place`) |

@@ -65,4 +65,5 @@ R26   balance, 4th closing round  sign-off      -1.3      -1.3       +5.0       
 R27   balance with macro clocks   sign-off      +1.87     0          +5.0       --        0       68,721       8,431 (sign-off)
 R28   clean checkout, partial     routed        +2.73     0          +5.17      --        0       see record   see record
 R29   mended RTL, first pass      sign-off      -39.9     -40.6      -2.5       0         0       62,302       7,839 (sign-off)
+R30   wide tree nets split        sign-off      -21.2     -23.1      +3.5       0         0       61,664       7,798 (sign-off)
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -25,9 +25,14 @@ clear acted, and after a one-cycle core reset CNT_GRANTS counted the ports
 of a dropped op. The first full run of the base revision on that RTL (R29,
 runs/R29_core_domain_fix.rst) ended SIGNOFF FAIL on its clock tree, whose
 widest branch nets put leaf buffer inputs at up to 161 ps after routing;
-the tree stage now splits such nets (3a0090c), and the run from the tree
-stage on (R30, runs/R30_split_tree.rst) is recorded there. The ECO revision
-has not been built on this RTL. The closing round (`make close`) repairs
+the tree stage now splits such nets (3a0090c). The run from the tree stage
+on (R30, runs/R30_split_tree.rst) ended SIGNOFF FAIL on a few items, each
+in signoff/pending with its figure: setup -21.2 ps at SS on one issue input
+into the arbiter, port skew 54.6 ps against 53.6 ps on one register, clock
+slew at TT 72.9 ps on three clock pins, one data pin at 101.8 ps, and the
+record of R14's figures. Hold met at every corner (+3.5 ps at FF), and of
+the own checks only the core clock skew failed (101.8 ps at SS against
+80 ps). The ECO revision has not been built on this RTL. The closing round (`make close`) repairs
 hold at FF and SS, transition and setup on the routed database from its
 SPEF, routes only the nets it changed, and mends the routed result's last
 misses by Vt swaps alone.

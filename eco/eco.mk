@@ -127,9 +127,12 @@ eco-round:
 # halfway along each long net whose routed wire keeps a pin over the limit
 # after the stronger-driver passes (ECO_CLOSE_SPLIT, eco_close.tcl): on R15's
 # closing round three passes left five such pins, 85.3 to 108.4 ps after
-# routing, on nets of 22 to 31 um.
+# routing, on nets of 22 to 31 um. The clock tree is the closed base's, whose
+# own closing round narrowed its spread, so this one leaves it as it is
+# (CLOSE_CLOCK_SPREAD empty).
 ECO_CLOSE_ARGS = FLOW_VARIANT=$(ECO_START) FLOW_RUNS=$(ECO_ROUND_RUNS) CLOSE_AFTER=eco \
                  CLOSE_VARIANT=$(ECO_VARIANT) ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1 \
+                 CLOSE_CLOCK_SPREAD= \
                  REPAIR_SDC=eco/constraints/glaslyn_prf_eco_flow.sdc \
                  REPAIR_FUNC_SDC=eco/constraints/glaslyn_prf_eco_func.sdc
 

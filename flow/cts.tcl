@@ -84,6 +84,84 @@ foreach iterm [$root getITerms] {
 add_clock_buffer BUFx12_ASAP7_75t_R $root $port_loads core_clk_port_buffer $port_x $port_y
 
 # -----------------------------------------------------------------------------
+# Tree nets across the macro row
+# -----------------------------------------------------------------------------
+
+# The macros block M1 to M4, so a tree net that runs along the macro row
+# crosses their blocks on M6 or goes round them. On R30's routed database the
+# root net reached clkbuf_1_0_0, 34 um to the west in the next channel, over
+# 113 um around the row (2.4 kohm against 0.7 kohm to its twin), and that half
+# of the tree came 24 ps after the other, where the estimate that balanced it
+# read them equal. A tree buffer that stands in the macro row and drives
+# loads on both sides of a macro block in x is therefore moved out of the row,
+# at the same x, to the side of its loads' mean y, so that its net runs over
+# the standard cells and enters the channels upright.
+set band_low  ""
+set band_high ""
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set band_low  [expr {$band_low eq "" ? [$box yMin] : min($band_low, [$box yMin])}]
+    set band_high [expr {$band_high eq "" ? [$box yMax] : max($band_high, [$box yMax])}]
+    lappend ::macro_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Whether a run in x between two points crosses a macro block
+proc ::crosses_macro {x0 x1} {
+  set low  [expr {min($x0, $x1)}]
+  set high [expr {max($x0, $x1)}]
+  foreach box $::macro_boxes {
+    lassign $box xmin xmax
+    if {$xmin < $high && $xmax > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved_count 0
+foreach net [ungated_clock_nets $root] {
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  if {$y + $row_height <= $band_low || $y >= $band_high} {
+    continue
+  }
+  set crossing 0
+  set load_y   0.0
+  set loads    0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x y_load
+    set crossing [expr {$crossing || [crosses_macro $x $load_x]}]
+    set load_y [expr {$load_y + $y_load}]
+    incr loads
+  }
+  if {!$crossing || $loads == 0} {
+    continue
+  }
+  set load_y [expr {$load_y / $loads}]
+  if {$load_y >= ($band_low + $band_high) / 2.0} {
+    set new_y [expr {$band_high + $row_height}]
+  } else {
+    set new_y [expr {$band_low - 2 * $row_height}]
+  }
+  utl::info FLW 39 [format "tree buffer %s moved out of the macro row, from y %.2f to %.2f um" \
+    [$inst getName] [expr {$y / $dbu}] [expr {$new_y / $dbu}]]
+  $inst setLocation $x [expr {int($new_y)}]
+  incr moved_count
+}
+utl::info FLW 41 "$moved_count tree buffers moved out of the macro row; the stage's last legalisation places them"
+
+# -----------------------------------------------------------------------------
 # Free registers
 # -----------------------------------------------------------------------------
 

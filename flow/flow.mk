@@ -198,7 +198,8 @@ repair: final
 	$(call flow_stage,repair,final,$(REPAIR_INPUTS),Repair,$(REPAIR_SETTINGS),$(REPAIR_SESSIONS),$(DONT_USE_PNR))
 
 # The closing round on the routed database, into the variant $(FLOW_VARIANT)_closed,
-# which sign-off judges. Hold is repaired at FF and then at SS (eco.tcl, one
+# which sign-off judges. Clock cells first move to a faster Vt where the routed
+# tree is late or slow (eco_clock.tcl). Hold is repaired at FF and then at SS (eco.tcl, one
 # corner a session, from the routed SPEF), then transition by stronger drivers
 # and a few buffers and setup by Vt swaps alone (eco_close.tcl), and only the
 # nets of new and changed cells are routed again, with every other cell and
@@ -217,10 +218,33 @@ CLOSE_HOLD_MARGIN  ?= 5
 CLOSE_SETUP_MARGIN ?= 5
 CLOSE_SLEW_MARGIN  ?= 3
 
-CLOSE_INPUTS    = flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_trim.tcl \
+# Clock session (eco_clock.tcl), at SS with the SDC's derate:
+#   - CLOSE_CLOCK_SPREAD: the spread over every core_clk sink that it aims
+#     at, in ps, under the own check's 80 ps. On R30's routed database swaps
+#     without the guard on the sinks' own data inputs reached 53.5 ps, and
+#     with it stopped at 88.2 ps (R31). Empty leaves the tree as it is;
+#   - CLOSE_CLOCK_SLEW: the edge in ps over which a sink's driver goes to
+#     SLVT. Sign-off allows 60 ps at TT, and on R30 read 72.9 ps at TT where
+#     the flow read 94.5 ps at SS;
+#   - CLOSE_CLOCK_TNS: the total negative slack in ps that the swaps may add;
+#   - CLOSE_CLOCK_DELAY: the delay in ps taken for a BUFx2 ahead of a clock
+#     cell (R30: 23.5 to 29.5 ps), and CLOSE_CLOCK_SETUP_KEEP: the setup slack
+#     in ps that paths from the registers under it keep after it.
+CLOSE_CLOCK_SPREAD     ?= 55
+CLOSE_CLOCK_SLEW       ?= 72
+CLOSE_CLOCK_TNS        ?= 100
+CLOSE_CLOCK_DELAY      ?= 30
+CLOSE_CLOCK_SETUP_KEEP ?= 10
+
+CLOSE_INPUTS    = flow/eco_clock.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_trim.tcl \
                   $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
 CLOSE_ARGS = $(strip FLOW_VARIANT=$(CLOSE_VARIANT) \
-             ECO_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb \
+             ECO_CLOCK_SOURCE_ODB=$(FLOW_RUNS)/6_final.odb \
+             ECO_CLOCK_ODB=$(CLOSE_RUNS)/6_0_0_clock.odb \
+             ECO_CLOCK_SPREAD=$(CLOSE_CLOCK_SPREAD) ECO_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) \
+             ECO_CLOCK_TNS=$(CLOSE_CLOCK_TNS) ECO_CLOCK_DELAY=$(CLOSE_CLOCK_DELAY) \
+             ECO_CLOCK_SETUP_KEEP=$(CLOSE_CLOCK_SETUP_KEEP) \
+             ECO_SOURCE_ODB=$(CLOSE_RUNS)/6_0_0_clock.odb \
              ECO_SLOW_SPEF=$(REPAIR_SPEF) \
              ECO_FAST_SPEF=$(REPAIR_SPEF) \
              ECO_CLOSE_ODB=$(CLOSE_RUNS)/6_0_2_hold_slow.odb \
@@ -251,7 +275,8 @@ route_attempts = \
     done; }
 
 CLOSE_SESSIONS = \
-  $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
+  $(CLOSE_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_0_0_clock run && \
+  $(CLOSE_ORFS) CORNERS=fast ECO_STEP=hold RUN_LOG_NAME_STEM=6_0_1_hold run && \
   $(CLOSE_ORFS) CORNERS=slow ECO_STEP=hold_slow RUN_LOG_NAME_STEM=6_0_2_hold_slow run && \
   $(ORFS) DONT_USE_CELLS="$(DONT_USE_PNR)" $(CLOSE_ARGS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl \
     RUN_LOG_NAME_STEM=6_0_3_close run && \

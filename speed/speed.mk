@@ -50,7 +50,12 @@ SPEED_ARGS = FLOW_VARIANT=$(SPEED_VARIANT) \
              GRADE_CTS_INPUTS="speed/cts.tcl" \
              GRADE_ROUTE_INPUTS="speed/route_pre.tcl" \
              REPAIR_FUNC_SDC=$(SPEED_FUNC_SDC) \
-             ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1
+             ECO_SLEW_LIMIT=85 ECO_CLOSE_SPLIT=1 \
+             CLOSE_CLOCK_SPREAD=
+
+# The grade's closing rounds leave its tree as it is (CLOSE_CLOCK_SPREAD
+# empty): the grade clocks its issue gates late on purpose (R22) and balances
+# its tree in a stage of its own (speed/balance.tcl).
 
 .PHONY: speed speed-close2 speed-registers speed-registers-stage speed-close3 speed-balance speed-balance-stage \
         speed-close4 signoff-speed arbiter-equiv held-stages-speed

@@ -463,6 +463,28 @@ branch (a gate with its flops, or a free leaf net) is padded to the latest one,
 and each macro gets a BUFx16f at its pins from an early net of the tree. A
 BUFx12 at the ``core_clk`` pin drives the wire to the root.
 
+Two more steps of the tree stage (``flow/cts.tcl``) come from routed trees
+that came out apart from the stage's estimate. A tree net that drives more
+than eight buffers is split in two along its longer side, and the far half
+gets a copy of its driver from the same net, because R29's third-level nets
+of twelve BUFx24 over 150 to 170 um put leaf buffer inputs at up to 161 ps.
+The macros block M1 to M4, so a tree net that runs in x along the macro row
+can cross their blocks only on M6: in R30 the root net went round the row
+instead, 113 um for 34 um of distance, and that half of the tree came 24 ps
+after the other (R31). A tree buffer that stands in the macro row and drives
+a load across a macro block in x therefore moves out of the row at the same
+x, to the side of its loads, so that its net runs over the standard cells
+and enters the channels upright.
+
+The closing round on the routed database opens with a clock session
+(``flow/eco_clock.tcl``) that times the routed tree at SS. Drivers of sinks
+with slow edges go to SLVT; the latest sinks come earlier by the Vt of clock
+cells on their paths, where no sink's own data inputs lose setup; and a
+register that ends a failing path gets a delay buffer ahead of its clock
+cell, where the paths that start under that cell keep their slack. Macro
+clocks get no such buffer. A cell of another Vt keeps its footprint and
+wires; the closing round routes the nets of the delay buffers.
+
 Run R12 drove larger sets from one gate through a BUFx24 beside it to a BUFx24
 at the centre of each group of up to 24 flops within 60 um. Those trunk nets
 spanned 130 to 176 um behind the gate, where the tree builder could not see

@@ -228,7 +228,7 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
 | `make repair` | R13's repair stage, kept for comparison and outside `make all`: hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, with every signal net routed again on its kept guide, into the variant `base_repaired` |
-| `make close` | the closing round on the routed database, into the variant `base_closed`, which sign-off judges: hold at FF and at SS (`flow/eco.tcl`), transition by stronger drivers and a few buffers and setup by Vt swaps (`flow/eco_close.tcl`), all from the routed SPEF, then only the nets of new and changed cells routed again, every other cell and wire kept (`flow/eco_route.tcl`) |
+| `make close` | the closing round on the routed database, into the variant `base_closed`, which sign-off judges: a clock session first (`flow/eco_clock.tcl`: clock cells to a faster Vt where the routed tree is late or slow, delay buffers ahead of early clock cells of failing registers), then hold at FF and at SS (`flow/eco.tcl`), transition by stronger drivers and a few buffers and setup by Vt swaps (`flow/eco_close.tcl`), all from the routed SPEF, then only the nets of new and changed cells routed again, every other cell and wire kept (`flow/eco_route.tcl`) |
 | `make timing-report` | each mode at SS and FF, one corner a session with the SPEF read before the SDC, as sign-off times it |
 | `make signoff` | the base and ECO revisions: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |

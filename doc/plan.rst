@@ -480,10 +480,15 @@ The closing round on the routed database opens with a clock session
 (``flow/eco_clock.tcl``) that times the routed tree at SS. Drivers of sinks
 with slow edges go to SLVT; the latest sinks come earlier by the Vt of clock
 cells on their paths, where no sink's own data inputs lose setup; and a
-register that ends a failing path gets a delay buffer ahead of its clock
-cell, where the paths that start under that cell keep their slack. Macro
-clocks get no such buffer. A cell of another Vt keeps its footprint and
-wires; the closing round routes the nets of the delay buffers.
+register or macro that ends a failing path gets a delay buffer ahead of its
+clock cell, where the paths that start under that cell keep their slack and
+no sink comes more than 70 ps after the earliest. Where the launch slack
+stops it, the endpoint of that launch path is clocked later first: the
+issue registers' outputs reach the macros' read addresses with little to
+spare, while the macros' read data have 270 ps and more, so a macro's own
+clock buffer takes the first delay and the issue gate clone the next. A
+cell of another Vt keeps its footprint and wires; the closing round routes
+the nets of the delay buffers.
 
 Run R12 drove larger sets from one gate through a BUFx24 beside it to a BUFx24
 at the centre of each group of up to 24 flops within 60 um. Those trunk nets
@@ -499,7 +504,9 @@ copies in R13.
 
 The skew over every ``core_clk`` sink is at most 80 ps at every corner. The
 count includes the flops and the 24 macro clock pins (``rclk`` and ``wclk`` of
-twelve macros), which are balanced with the flops and given no offset.
+twelve macros), which the tree stage balances with the flops; the closing
+round's clock session may then clock a macro later for setup, as above,
+within that limit.
 Registers on port paths stay within the sign-off window around the mean clock
 arrival, from which the port budgets count. Macro hold is met by delay on the
 data side (section 6.2), never by moving a macro clock.

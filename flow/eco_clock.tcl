@@ -324,18 +324,25 @@ utl::info FLW 148 "Clock: [dict size $swapped] clock cells to a faster Vt, [dict
 # On R30 the last setup miss (iss_src_tag[22] to one_grant_q of arbiter slot
 # 5, every logic cell SLVT) was captured by an issue gate clone about 40 ps
 # before the mean arrival, and faster clock cells elsewhere move the mean by
-# less than that. A register (not a macro, whose clock the plan keeps with
-# the mean, section 4) that ends a path under 0 ps at SS therefore gets
-# a delay buffer (BUFx2, as the tree stage's, cts.tcl) ahead of the clock
-# cell that drives its clock pin, where:
-#   - every path that starts at a register under that cell keeps
-#     ECO_CLOCK_SETUP_KEEP ps of setup slack more than the delay added;
-#   - no sink under it comes later than the latest sink.
+# less than that. The issue registers' own outputs feed the macros' read
+# addresses with a few ps to spare, while the macros' read data have 270 ps
+# and more (R32's routed database). A register or macro that ends a path
+# under 0 ps at SS therefore gets a delay buffer (BUFx2, as the tree stage's,
+# cts.tcl) ahead of the clock cell that drives its clock pin (a macro's own
+# clock buffer, whose delay reaches that macro alone), where:
+#   - every path that starts under that cell keeps ECO_CLOCK_SETUP_KEEP ps
+#     of setup slack more than the delay added;
+#   - no sink under it comes later than the latest sink, or than the
+#     earliest by ECO_CLOCK_LIMIT ps (the own check allows 80 ps).
+# Where the launch slack alone stops it, the clock cell of that launch path's
+# endpoint is tried in its place, and the first cell again in the next pass.
 # The buffer stands at its clock cell and is legalised with every
 # other cell held. The net that it cuts loses its wires, and the closing
 # round's route session routes it and the new net (open nets, eco_route.tcl).
 # The sessions between time the new net from the placement estimate and the
-# cut net from the routed SPEF as it was before the cut.
+# cut net from the routed SPEF as it was before the cut. Hold at the macro
+# inputs is then repaired on the data side by the hold sessions, as the plan
+# asks (section 6.2).
 set delay_cell BUFx2_ASAP7_75t_R
 set added  {}
 set delays [dict create]
@@ -366,71 +373,107 @@ proc insert_delay {cell} {
   return $inst
 }
 
-# The worst setup slack of the paths that start at the registers under a cell
+# The clock cell that drives a register's or a macro's clock pin, "" for none
+proc clock_cell {pin} {
+  set cell_obj [get_cells -quiet -of_objects $pin]
+  if {![llength $cell_obj]} {
+    return ""
+  }
+  foreach clock [get_pins -quiet -of_objects $cell_obj -filter "direction == input"] {
+    set name [get_full_name $clock]
+    if {[dict exists $::sinks $name]} {
+      return [lindex [dict get $::paths $name] end]
+    }
+  }
+  return ""
+}
+
+# The worst setup slack of the paths that start at the sinks under a cell,
+# and that path's endpoint
 proc launch_slack {cell} {
   set worst 1e9
+  set worst_pin ""
   foreach sink [dict get $::under [$cell getName]] {
     set reg [get_cells -of_objects [dict get $::sinks $sink]]
     foreach pin [get_pins -of_objects $reg -filter "direction == output"] {
       set slack [get_property $pin slack_max]
       if {$slack ne "INF" && $slack < $worst} {
         set worst $slack
+        set worst_pin $pin
       }
     }
   }
-  return $worst
+  set endpoint ""
+  if {$worst_pin ne ""} {
+    foreach path [find_timing_paths -path_delay max -through $worst_pin -group_path_count 1 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [list $worst $endpoint]
 }
 
-# The buffer's delay is taken as ECO_CLOCK_DELAY ps for the conditions, and
-# each cell gets two buffers at most, for endpoints within twice that, less
-# 5 ps, of 0. A pass places buffers from the slacks at its start, and the
-# next pass times them: a buffer ahead of the registers that a failing path
-# ends at raises the launch slack of the registers before them, which may
-# then take one in turn. No buffer is tried and taken out again, since a net
-# cut by a buffer loses its routed parasitics in the timer and would be left
-# on the placement estimate.
-set delay $::env(ECO_CLOCK_DELAY)
-for {set pass 0} {$pass < 4} {incr pass} {
-  set inserted 0
-  set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max [sta::time_sta_ui 0]]
-  lassign [spread $values] earliest latest mean
-  set seen [dict create]
-  foreach path $failing {
-    set end    [get_property $path endpoint]
-    set slack  [get_property $path slack]
-    set endpoint [get_full_name $end]
-    set cell_obj [get_cells -quiet -of_objects $end]
-    if {![llength $cell_obj]} {
-      continue
-    }
-    set clock_pins [get_pins -quiet -of_objects $cell_obj -filter "is_register_clock==1"]
-    set cell ""
-    foreach pin $clock_pins {
-      if {[dict exists $sinks [get_full_name $pin]]} {
-        set cell [lindex [dict get $paths [get_full_name $pin]] end]
-        break
+# A delay buffer ahead of a cell where its conditions hold; where only the
+# launch slack stops it, the capturing side of that launch path is tried
+# first, and the cell waits for the next pass
+proc try_delay {cell slack endpoint pass depth} {
+  set cell_name [$cell getName]
+  if {[dict exists $::seen $cell_name]} {
+    return 0
+  }
+  dict set ::seen $cell_name 1
+  set count [expr {[dict exists $::delays $cell_name] ? [dict get $::delays $cell_name] : 0}]
+  set last  [tcl::mathfunc::max {*}[lmap sink [dict get $::under $cell_name] {dict get $::values $sink}]]
+  lassign [launch_slack $cell] launch next_endpoint
+  set bound [expr {max($::latest, $::earliest + $::env(ECO_CLOCK_LIMIT))}]
+  set delay $::env(ECO_CLOCK_DELAY)
+  set keep  $::env(ECO_CLOCK_SETUP_KEEP)
+  if {$count >= 2 || -$slack > 2 * $delay - 5.0 || $last + $delay > $bound} {
+    utl::info FLW 153 [format "Clock: pass %d, no delay buffer ahead of %s for %s at %.2f ps: %d there, latest sink under it %.1f ps" \
+      $pass $cell_name $endpoint $slack $count $last]
+    return 0
+  }
+  if {$launch - $delay < $keep} {
+    utl::info FLW 153 [format "Clock: pass %d, no delay buffer ahead of %s for %s at %.2f ps: %.1f ps of launch slack, to %s" \
+      $pass $cell_name $endpoint $slack $launch $next_endpoint]
+    if {$depth == 0 && $next_endpoint ne ""} {
+      set next_pin [get_pins -quiet $next_endpoint]
+      if {[llength $next_pin]} {
+        set next_cell [clock_cell $next_pin]
+        if {$next_cell ne ""} {
+          return [try_delay $next_cell $launch $next_endpoint $pass 1]
+        }
       }
     }
-    if {$cell eq "" || [dict exists $seen [$cell getName]]} {
+    return 0
+  }
+  lappend ::added [insert_delay $cell]
+  dict incr ::delays $cell_name
+  utl::info FLW 152 [format "Clock: pass %d, delay buffer ahead of %s for %s at %.2f ps, %.1f ps of launch slack, latest sink under it %.1f ps" \
+    $pass $cell_name $endpoint $slack $launch $last]
+  return 1
+}
+
+for {set pass 0} {$pass < 6} {incr pass} {
+  set inserted 0
+  # Each path's endpoint and slack are read at once: a later timing query
+  # can free the path objects that find_timing_paths returned
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max [sta::time_sta_ui 0]] {
+    lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  lassign [spread $values] earliest latest mean
+  set seen [dict create]
+  foreach entry $failing {
+    lassign $entry endpoint slack
+    set end [get_pins -quiet $endpoint]
+    if {![llength $end]} {
       continue
     }
-    set cell_name [$cell getName]
-    dict set seen $cell_name 1
-    set count  [expr {[dict exists $delays $cell_name] ? [dict get $delays $cell_name] : 0}]
-    set last   [tcl::mathfunc::max {*}[lmap sink [dict get $under $cell_name] {dict get $values $sink}]]
-    set launch [launch_slack $cell]
-    if {$count >= 2 || -$slack > 2 * $delay - 5.0 || $launch - $delay < $::env(ECO_CLOCK_SETUP_KEEP) ||
-        $last + $delay > $latest} {
-      utl::info FLW 153 [format "Clock: pass %d, no delay buffer ahead of %s for %s at %.2f ps: %d there, %.1f ps of launch slack, latest sink under it %.1f ps" \
-        $pass $cell_name $endpoint $slack $count $launch $last]
-      continue
+    set cell [clock_cell $end]
+    if {$cell ne ""} {
+      incr inserted [try_delay $cell $slack $endpoint $pass 0]
     }
-    lappend added [insert_delay $cell]
-    dict incr delays $cell_name
-    incr inserted
-    utl::info FLW 152 [format "Clock: pass %d, delay buffer ahead of %s for %s at %.2f ps, %.1f ps of launch slack, latest sink under it %.1f ps" \
-      $pass $cell_name $endpoint $slack $launch $last]
   }
   load_sdc
   set values [arrivals]

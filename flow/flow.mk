@@ -228,13 +228,16 @@ CLOSE_SLEW_MARGIN  ?= 3
 #     the flow read 94.5 ps at SS;
 #   - CLOSE_CLOCK_TNS: the total negative slack in ps that the swaps may add;
 #   - CLOSE_CLOCK_DELAY: the delay in ps taken for a BUFx2 ahead of a clock
-#     cell (R30: 23.5 to 29.5 ps), and CLOSE_CLOCK_SETUP_KEEP: the setup slack
-#     in ps that paths from the registers under it keep after it.
+#     cell (R30: 23.5 to 29.5 ps), CLOSE_CLOCK_SETUP_KEEP: the setup slack
+#     in ps that paths from the registers under it keep after it, and
+#     CLOSE_CLOCK_LIMIT: how far in ps after the earliest sink such a buffer
+#     may put a sink, under the own check's 80 ps.
 CLOSE_CLOCK_SPREAD     ?= 55
 CLOSE_CLOCK_SLEW       ?= 72
 CLOSE_CLOCK_TNS        ?= 100
 CLOSE_CLOCK_DELAY      ?= 30
 CLOSE_CLOCK_SETUP_KEEP ?= 10
+CLOSE_CLOCK_LIMIT      ?= 70
 
 CLOSE_INPUTS    = flow/eco_clock.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_trim.tcl \
                   $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
@@ -243,7 +246,7 @@ CLOSE_ARGS = $(strip FLOW_VARIANT=$(CLOSE_VARIANT) \
              ECO_CLOCK_ODB=$(CLOSE_RUNS)/6_0_0_clock.odb \
              ECO_CLOCK_SPREAD=$(CLOSE_CLOCK_SPREAD) ECO_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) \
              ECO_CLOCK_TNS=$(CLOSE_CLOCK_TNS) ECO_CLOCK_DELAY=$(CLOSE_CLOCK_DELAY) \
-             ECO_CLOCK_SETUP_KEEP=$(CLOSE_CLOCK_SETUP_KEEP) \
+             ECO_CLOCK_SETUP_KEEP=$(CLOSE_CLOCK_SETUP_KEEP) ECO_CLOCK_LIMIT=$(CLOSE_CLOCK_LIMIT) \
              ECO_SOURCE_ODB=$(CLOSE_RUNS)/6_0_0_clock.odb \
              ECO_SLOW_SPEF=$(REPAIR_SPEF) \
              ECO_FAST_SPEF=$(REPAIR_SPEF) \

@@ -327,9 +327,10 @@ utl::info FLW 148 "Clock: [dict size $swapped] clock cells to a faster Vt, [dict
 # less than that. The issue registers' own outputs feed the macros' read
 # addresses with a few ps to spare, while the macros' read data have 270 ps
 # and more (R32's routed database). A register or macro that ends a path
-# under 0 ps at SS therefore gets a delay buffer (BUFx2, as the tree stage's,
-# cts.tcl) ahead of the clock cell that drives its clock pin (a macro's own
-# clock buffer, whose delay reaches that macro alone), where:
+# under ECO_SETUP_MARGIN ps at SS therefore gets a delay buffer (BUFx2, as
+# the tree stage's, cts.tcl) ahead of the clock cell that drives its clock
+# pin (a macro's own clock buffer, whose delay reaches that macro alone),
+# where:
 #   - every path that starts under that cell keeps ECO_CLOCK_SETUP_KEEP ps
 #     of setup slack more than the delay added;
 #   - no sink under it comes later than the latest sink, or than the
@@ -427,7 +428,7 @@ proc try_delay {cell slack endpoint pass depth} {
   set bound [expr {max($::latest, $::earliest + $::env(ECO_CLOCK_LIMIT))}]
   set delay $::env(ECO_CLOCK_DELAY)
   set keep  $::env(ECO_CLOCK_SETUP_KEEP)
-  if {$count >= 2 || -$slack > 2 * $delay - 5.0 || $last + $delay > $bound} {
+  if {$count >= 3 || -$slack > 3 * $delay - 5.0 || $last + $delay > $bound} {
     utl::info FLW 153 [format "Clock: pass %d, no delay buffer ahead of %s for %s at %.2f ps: %d there, latest sink under it %.1f ps" \
       $pass $cell_name $endpoint $slack $count $last]
     return 0
@@ -453,13 +454,24 @@ proc try_delay {cell slack endpoint pass depth} {
   return 1
 }
 
+# The buffer's delay is taken as ECO_CLOCK_DELAY ps for the conditions, and
+# a cell gets three buffers at most, for endpoints within three times that,
+# less 5 ps, of 0. Endpoints under ECO_SETUP_MARGIN ps count as failing, as
+# in the setup session. A pass places buffers from the slacks at its start,
+# and the next pass times them. No buffer is tried and taken out again, since
+# a net cut by a buffer loses its routed parasitics in the timer and would be
+# left on the placement estimate. On R32 a pass that took endpoints under
+# 0 ps and gave a cell two buffers at most left one_grant_q of slot 5 at
+# -5.7 ps, with its issue gate clone and the read crossbar's address gate
+# clone that limited that clone's launch slack both at two, and the routed
+# result read -10.7 ps.
 for {set pass 0} {$pass < 6} {incr pass} {
   set inserted 0
   # Each path's endpoint and slack are read at once: a later timing query
   # can free the path objects that find_timing_paths returned
   set failing {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max [sta::time_sta_ui 0]] {
+                  -slack_max [sta::time_sta_ui [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]]] {
     lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
   lassign [spread $values] earliest latest mean

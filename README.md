@@ -22,20 +22,23 @@ and M9 (green) supply straps. Drawn by `make layout-picture`.*
 623cd88 mended two faults of the core domain (interface specification,
 sections 3.7 and 4.3): a CMD write could end OKAY one core edge before its
 clear acted, and after a one-cycle core reset CNT_GRANTS counted the ports
-of a dropped op. The first full run of the base revision on that RTL (R29,
-runs/R29_core_domain_fix.rst) ended SIGNOFF FAIL on its clock tree, whose
-widest branch nets put leaf buffer inputs at up to 161 ps after routing;
-the tree stage now splits such nets (3a0090c). The run from the tree stage
-on (R30, runs/R30_split_tree.rst) ended SIGNOFF FAIL on a few items, each
-in signoff/pending with its figure: setup -21.2 ps at SS on one issue input
-into the arbiter, port skew 54.6 ps against 53.6 ps on one register, clock
-slew at TT 72.9 ps on three clock pins, one data pin at 101.8 ps, and the
-record of R14's figures. Hold met at every corner (+3.5 ps at FF), and of
-the own checks only the core clock skew failed (101.8 ps at SS against
-80 ps). The ECO revision has not been built on this RTL. The closing round (`make close`) repairs
-hold at FF and SS, transition and setup on the routed database from its
-SPEF, routes only the nets it changed, and mends the routed result's last
-misses by Vt swaps alone.
+of a dropped op. On that RTL the base revision's tree came out apart after
+routing (R29, R30): its root net went round the macro row (R31,
+runs/R31_clock_session.rst). The tree stage now moves tree buffers out of
+the row, and the closing round opens with a clock session
+(`flow/eco_clock.tcl`). The latest base run, R33 (runs/R32_macro_row_tree.rst,
+runs/R33_three_buffers.rst), ended SIGNOFF FAIL on few items, each in
+signoff/pending with its figure: setup -10.3 ps at SS on one issue input
+into arbiter slot 5, two data pins of one 58 um net at 108.2 and 106.7 ps
+at SS (one at 100.1 ps at TT) against 100 ps, and the record of R14's
+figures. Port skew (38.1 ps against 53.6), clock slew at TT (53.6 ps
+against 60) and hold (+2.7 ps at FF) pass, and every own check passes, core
+clock skew at 69.7 ps at SS against 80. The ECO revision has not been built
+on this RTL. The closing round (`make close`) narrows the routed tree's
+spread and mends early clock cells of failing registers, repairs hold at FF
+and SS, transition and setup on the routed database from its SPEF, routes
+only the nets it changed, and mends the routed result's last misses by Vt
+swaps alone.
 
 On the RTL before 623cd88, the base revision was signed off (SIGNOFF PASS,
 R14, and from a clean checkout in R17 at 0bc6252) and the ECO revision was

@@ -486,9 +486,19 @@ no sink comes more than 70 ps after the earliest. Where the launch slack
 stops it, the endpoint of that launch path is clocked later first: the
 issue registers' outputs reach the macros' read addresses with little to
 spare, while the macros' read data have 270 ps and more, so a macro's own
-clock buffer takes the first delay and the issue gate clone the next. A
-cell of another Vt keeps its footprint and wires; the closing round routes
-the nets of the delay buffers.
+clock buffer takes the first delay and the issue gate clone the next.
+Before those buffers, every RVT register with a pin under 15 ps of setup
+slack at SS goes to SLVT: the SLVT scan flop's setup time is 10 to 15 ps
+shorter and its clock to output about 30 ps shorter at SS, and the hold
+sessions that follow repair the hold that this takes from the paths that
+it launches. A cell of another Vt keeps its footprint and wires; the
+closing round routes the nets of the delay buffers. In its transition step
+the round puts a repeater halfway along a net that reaches 40 um or more
+with a load pin over the limit in the routed SPEF, before any driver is
+made stronger, since a stronger driver's new footprint has its net routed
+again and the new wire can come out slower than the old; after the
+stronger-driver passes, a net of 10 um or more that still has such a pin
+gets one too.
 
 Run R12 drove larger sets from one gate through a BUFx24 beside it to a BUFx24
 at the centre of each group of up to 24 flops within 60 um. Those trunk nets

@@ -15,7 +15,7 @@
 # This session, the first of the closing round (flow.mk, close), times the
 # routed database at the slow corner from the routed SPEF, with the SDC read
 # again after each change so that the port budgets follow the mean arrival.
-# Three passes:
+# Four passes:
 #   - transition: every clock cell that drives a sink with an edge over
 #     ECO_CLOCK_SLEW ps at SS goes to SLVT. On R30 the edge at three
 #     registers of a read crossbar select gate read 94.5 ps at SS and
@@ -36,6 +36,8 @@
 #     R30 it took total negative slack from -137 to -23 ps. The pass stops
 #     once the spread over every sink is within ECO_CLOCK_SPREAD ps, or when
 #     no cell on the latest sink's path can be swapped;
+#   - registers: RVT registers on paths near or under 0 ps of setup slack
+#     to SLVT (below);
 #   - setup: delay buffers ahead of early clock cells (below).
 # A cell of another Vt has the same footprint and pins, so every wire stays,
 # and the later sessions take its new master as their reference. Sinks are
@@ -316,6 +318,51 @@ for {set round 0} {$round < 1000} {incr round} {
 set values [arrivals]
 report_spread "After Vt swaps" $values
 utl::info FLW 148 "Clock: [dict size $swapped] clock cells to a faster Vt, [dict size $tried] tried and left as they were"
+
+# -----------------------------------------------------------------------------
+# Setup: critical registers to SLVT
+# -----------------------------------------------------------------------------
+
+# Synthesis maps every register to RVT, and the setup session's Vt swaps
+# leave registers alone. On R33 the last miss, iss_src_tag[19] to one_grant_q
+# of arbiter slot 5 (-10.3 ps at SS, every logic cell on it SLVT), ended at
+# an RVT scan flop with 31.3 ps of setup time, and the same flop's own output
+# had 20.9 ps of setup slack, which held back a later clock at its issue gate.
+# The SLVT scan flop's setup time is 10 to 15 ps shorter and its clock to
+# output about 30 ps shorter at SS (the kit's SS Liberty, SDFHx1). Every RVT
+# register with a pin under ECO_CLOCK_REGISTER_GUARD ps of setup slack at SS
+# therefore goes to SLVT, as the speed grade's register stage does
+# (speed/flops.tcl, 15 ps there too); on R32's routed database 109 registers.
+# The footprint and pins stay, so every wire stays. The hold that their
+# shorter clock to output takes from the paths that they launch is repaired
+# by the hold sessions that follow, at FF and at SS. An empty guard leaves
+# every register as it is.
+if {$::env(ECO_CLOCK_REGISTER_GUARD) ne ""} {
+  set guard [expr {$::env(ECO_CLOCK_REGISTER_GUARD) * 1e-12}]
+  set registers {}
+  foreach cell [all_registers] {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_R$} $master -> kind]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $guard} {
+        lappend registers [list [sta::sta_to_db_inst $cell] ${kind}_ASAP7_75t_SL]
+        break
+      }
+    }
+  }
+  foreach entry $registers {
+    lassign $entry inst master
+    swap $inst $master
+  }
+  load_sdc
+  set values [arrivals]
+  utl::info FLW 155 [format "Clock: %d RVT registers under %s ps of setup slack at %s to SLVT" \
+    [llength $registers] $::env(ECO_CLOCK_REGISTER_GUARD) $corner]
+  report_spread "After registers" $values
+}
 
 # -----------------------------------------------------------------------------
 # Setup: early gates of failing registers come later

@@ -181,22 +181,6 @@ proc stronger {ladders name} {
   return [lindex $ladder [expr {$index + 1}]]
 }
 
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set drivers [slew_drivers $frozen]
-  set swapped 0
-  dict for {name inst} $drivers {
-    set master [stronger $ladders [[$inst getMaster] getName]]
-    if {$master ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      incr swapped
-    }
-  }
-  utl::info FLW 70 "Close: pass $pass, [dict size $drivers] drivers of pins over the limit, $swapped made stronger"
-  if {$swapped == 0} {
-    break
-  }
-}
-
 # A long routed wire slows the edge by itself, and a stronger driver then
 # gains little: on R15's ECO closing round, three passes took _56680_/A1 only
 # from 134.0 to 118.9 ps, since its BUFx5 driver's own edge was 47 ps and the
@@ -204,11 +188,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # over the limit in the routed SPEF get a repeater halfway along their net:
 # between the driver and the middle of the far loads, those at least half as
 # far from the driver as the farthest, which it drives. Nets shorter than
-# 10 um, and nets with a port, are left to repair_design below. The ECO's
-# closing round asks for it (ECO_CLOSE_SPLIT); the base's closing round, whose
-# repair_design met the base's limit on R14 with 0 pins over after routing,
-# runs without it, so that its signed-off database is rebuilt unchanged.
-proc split_long_nets {frozen} {
+# 10 um, and nets with a port, are left to repair_design below. Every closing
+# round asks for it (ECO_CLOSE_SPLIT).
+proc split_long_nets {frozen reach} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   utl::teeStringBegin
@@ -261,7 +243,7 @@ proc split_long_nets {frozen} {
         set far_distance [expr {max($far_distance, $distance)}]
       }
     }
-    if {$far_distance < 10 * $dbu} {
+    if {$far_distance < $reach * $dbu} {
       continue
     }
     set far_pins {}
@@ -283,7 +265,36 @@ proc split_long_nets {frozen} {
       -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
     utl::info FLW 72 "Close: $name split at ([format %.2f $x], [format %.2f $y]) um, $count of [llength $loads] loads behind the repeater, [format %.1f [expr {$far_distance / double($dbu)}]] um to the farthest"
   }
-  utl::info FLW 73 "Close: $split long nets given a repeater halfway"
+  utl::info FLW 73 "Close: $split long nets of $reach um or more given a repeater halfway"
+}
+
+# A pin over the limit in the routed SPEF on a net that reaches 40 um or more
+# gets its repeater (split_long_nets) before any driver is made
+# stronger. On R33 and R34, net42238 (58 um, place42238/A and place42236/A)
+# read 102 ps in the routed SPEF; a stronger driver took it under the limit
+# in this session's timing, but the new footprint had its net routed again,
+# and the new wire read 114 to 122 ps at SS. The nets that kept a pin over
+# the limit after the passes in R34 reached 41 to 77 um.
+set split_buffer BUFx4_ASAP7_75t_L
+if {[info exists ::env(ECO_CLOSE_SPLIT)] && $::env(ECO_CLOSE_SPLIT)} {
+  split_long_nets $frozen 40
+  estimate_new_nets $block $before
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers [slew_drivers $frozen]
+  set swapped 0
+  dict for {name inst} $drivers {
+    set master [stronger $ladders [[$inst getMaster] getName]]
+    if {$master ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr swapped
+    }
+  }
+  utl::info FLW 70 "Close: pass $pass, [dict size $drivers] drivers of pins over the limit, $swapped made stronger"
+  if {$swapped == 0} {
+    break
+  }
 }
 
 # The swaps above were made in the database, which leaves the parasitics'
@@ -296,8 +307,7 @@ estimate_new_nets $block $before
 # The repeaters of long nets, after that, since the buffering commands need
 # the parasitics' state known; the nets that they split are estimated anew
 if {[info exists ::env(ECO_CLOSE_SPLIT)] && $::env(ECO_CLOSE_SPLIT)} {
-  set split_buffer BUFx4_ASAP7_75t_L
-  split_long_nets $frozen
+  split_long_nets $frozen 10
   estimate_new_nets $block $before
 }
 

@@ -218,6 +218,13 @@ CLOSE_HOLD_MARGIN  ?= 5
 CLOSE_SETUP_MARGIN ?= 5
 CLOSE_SLEW_MARGIN  ?= 3
 
+# Input pins that the routed SPEF keeps over the transition limit after the
+# stronger-driver passes get a repeater halfway along their net
+# (eco_close.tcl). On R33 the base's round ran without it and two load pins
+# of one 58 um net (place42238/A, place42236/A) routed at 108.2 and 106.7 ps
+# at SS, the first also at 100.1 ps at TT.
+ECO_CLOSE_SPLIT ?= 1
+
 # Clock session (eco_clock.tcl), at SS with the SDC's derate:
 #   - CLOSE_CLOCK_SPREAD: the spread over every core_clk sink that it aims
 #     at, in ps, under the own check's 80 ps. On R30's routed database swaps
@@ -238,6 +245,10 @@ CLOSE_CLOCK_TNS        ?= 100
 CLOSE_CLOCK_DELAY      ?= 30
 CLOSE_CLOCK_SETUP_KEEP ?= 10
 CLOSE_CLOCK_LIMIT      ?= 70
+# RVT registers with a pin under CLOSE_CLOCK_REGISTERS ps of setup slack at
+# SS go to SLVT in the same session, before its delay buffers; empty leaves
+# every register as it is
+CLOSE_CLOCK_REGISTERS  ?= 15
 
 CLOSE_INPUTS    = flow/eco_clock.tcl flow/eco.tcl flow/eco_close.tcl flow/eco_route.tcl flow/eco_trim.tcl \
                   $(REPAIR_SDC) $(REPAIR_FUNC_SDC)
@@ -247,6 +258,7 @@ CLOSE_ARGS = $(strip FLOW_VARIANT=$(CLOSE_VARIANT) \
              ECO_CLOCK_SPREAD=$(CLOSE_CLOCK_SPREAD) ECO_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) \
              ECO_CLOCK_TNS=$(CLOSE_CLOCK_TNS) ECO_CLOCK_DELAY=$(CLOSE_CLOCK_DELAY) \
              ECO_CLOCK_SETUP_KEEP=$(CLOSE_CLOCK_SETUP_KEEP) ECO_CLOCK_LIMIT=$(CLOSE_CLOCK_LIMIT) \
+             ECO_CLOCK_REGISTER_GUARD=$(CLOSE_CLOCK_REGISTERS) \
              ECO_SOURCE_ODB=$(CLOSE_RUNS)/6_0_0_clock.odb \
              ECO_SLOW_SPEF=$(REPAIR_SPEF) \
              ECO_FAST_SPEF=$(REPAIR_SPEF) \

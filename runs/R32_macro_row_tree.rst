@@ -61,7 +61,7 @@ Routed database                             -30.55      -153.12     77.5
 Clock: 9 drivers of slow edges to SLVT      -29.84      -141.74     76.9
 Clock: 20 clock cells to a faster Vt        -25.61      -96.66      57.7
 Clock: 15 delay buffers (5 passes)          -10.49      -20.92      69.2
-Hold at FF, then at SS (new nets estimated) -33.18      -137.76     --
+Hold at FF, then SS (new nets estimated)    -33.18      -137.76     --
 Stronger drivers, then Vt swaps             -0.25       -0.25       --
 Routed again (138 added, 29 changed cells,  -10.65      -21.25      --
 328 nets; one retry on a pin without

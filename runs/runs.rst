@@ -67,7 +67,9 @@ R28   clean checkout, partial     routed        +2.73     0          +5.17      
 R29   mended RTL, first pass      sign-off      -39.9     -40.6      -2.5       0         0       62,302       7,839 (sign-off)
 R30   wide tree nets split        sign-off      -21.2     -23.1      +3.5       0         0       61,664       7,798 (sign-off)
 R31   clock session on R30        stopped       -25.3     -72.2      --         --        --      see record   see record
-R32   tree out of the macro row   global route  -0.43     see record --         0         --      see record   see record
+R32   tree out of the macro row   global route  -0.43     record     --         0         --      see record   see record
 R32   (same) closing round        sign-off      -10.7     -10.7      +1.7       0         0       see record   7,782 (sign-off)
 R33   three delay buffers a cell  sign-off      -10.3     -10.3      +2.7       0         0       60,732       7,783 (sign-off)
+R34   registers SLVT, nets split  routed        +2.62     0          +2.08      --        0       see record   see record
+R35   long nets split first       sign-off      +2.49     0          +2.0       0         0       60,740       7,782 (sign-off)
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -48,8 +48,10 @@ run at 100 MHz.
 The port budgets count from the mean arrival of each clock at the block's
 registers. The SoC clock tree must therefore balance its own sinks against that
 mean arrival, which the block's Liberty view gives as its clock insertion
-delay. In R14's signed-off run the mean ``core_clk`` arrival was 374.9 ps
-at SS, 274.6 ps at TT and 216.5 ps at FF.
+delay. In R14's signed-off run (release 1.0) the mean ``core_clk`` arrival
+was 374.9 ps at SS, 274.6 ps at TT and 216.5 ps at FF; in R35's signed-off
+run of the base revision on the current RTL it was 350.5, 256.4 and
+202.0 ps.
 
 3. Pins and port budgets
 ========================
@@ -76,9 +78,12 @@ East   ``scan_*``                      19     M4     y 10.52 to 34.81
 The delay that the surrounding design may take outside the block is listed
 below for each interface. Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a
 4 fF load. The minimum delays are 0, and the block is closed for hold with
-them. In R14's signed-off run hold is met on every path at SS, TT and FF
-(worst +5.0 ps at FF, on a scan path inside the block), and the worst paths
-at SS and TT start at ``res_data`` inputs (+14.1 and +9.8 ps).
+them. In R14's signed-off run (release 1.0) hold is met on every path at
+SS, TT and FF (worst +5.0 ps at FF, on a scan path inside the block), and
+the worst paths at SS and TT start at ``res_data`` inputs (+14.1 and
++9.8 ps). In R35's signed-off run on the current RTL hold is met at SS, TT
+and FF with +6.4, +6.0 and +2.0 ps, the worst at FF from ``res_data[0]``
+to a macro's write data.
 
 ==============================  =====  ========  ======  ======
 Ports                           Edge   Clock     Input   Output
@@ -160,7 +165,9 @@ the harder case. The drop of the SoC grid up to those pins adds to the
 block's own, so the SoC must budget its share of the total drop so that its
 grid drop to the pins plus the block's 3% stays within the SoC's limit. The
 signed-off run of R14 measured 2.28% on VDD and 2.06% on VSS, with the peaks at
-a root clock buffer in a channel of the macro row (clkbuf_1_1_0_core_clk).
+a root clock buffer in a channel of the macro row (clkbuf_1_1_0_core_clk);
+that of R35 on the current RTL measured 2.05% on VDD and 2.11% on VSS, with
+the peaks at clock buffers in the same channel.
 
 Standard-cell power at idle, with clocks running and no traffic, is at most 15%
 of full load. The full-load and idle figures are produced by the sustained
@@ -368,6 +375,7 @@ must restart ``core_clk`` before it relies on a clear, and must not read
 CNT_GRANTS after a core reset shorter than the four fab_clk cycles that
 section 3.7 of the interface specification requires.
 
-No release of the mended RTL has been made: its base revision is not signed
-off yet (runs R29 and R30), and its ECO revision has not been built. The
-speed grade has no release (section 12).
+No release of the mended RTL has been made. Its base revision is signed off
+(run R35, SIGNOFF PASS), but its ECO revision has not been built on it, and
+no release run or view of the mended RTL exists. The speed grade has no
+release (section 12).

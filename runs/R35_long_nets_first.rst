@@ -45,3 +45,57 @@ margin at SS (place36776/A, 102.5 ps) and gave its driver a faster Vt.
 
 Final reports of the flow: setup +2.49 ps at SS, hold +2.01 ps at FF, no
 pin over the transition limit at SS, and 0 routing violations.
+
+Sign-off
+--------
+
+``signoff run signoff/glaslyn_prf.toml -j 10 --record`` (signoff 1.6d, with
+the lock compared), first run: SIGNOFF FAIL, 26 checks passed; failed:
+slack, electrical and record, each only on a row of signoff/pending under
+which nothing failed any more (setup at SS, transition at SS and TT, and
+the record). The four rows were removed, and the record written by that
+run.
+
+``signoff run signoff/glaslyn_prf.toml -j 12 --record``, second run on the
+same database (903 s): **SIGNOFF PASS**, 28 checks passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, and record, whose 21 figures
+this run wrote to runs/signoff.csv. Its figures equal the first run's:
+
+==========================================  ===========================
+Figure                                      R35
+==========================================  ===========================
+Setup at SS                                 +2.49 ps, iss_src_tag[19] to
+                                            one_grant_q of arbiter slot 5
+Hold at SS / TT / FF                        +6.4 / +6.0 / +2.0 ps
+Worst data transition at SS                 96.8 ps (input1538/A)
+Clock slew at TT                            53.6 ps (limit 60)
+Port skew, core_clk                         27.4 / 27.5 / 26.8 ps at
+                                            SS / TT / FF (limit 53.6)
+Mean core_clk arrival                       350.5 / 256.4 / 202.0 ps
+Power, full-load window (TT)                124.7 mW, 92.7 mW macros,
+                                            6.3 mW clock tree
+Static IR drop                              VDD 2.05%, VSS 2.11%
+Routing                                     0 violations, 0 of 63,043
+                                            nets open
+Cell area                                   7,781.7 um2
+Wire length                                 562,788 um
+==========================================  ===========================
+
+DRC, LVS, equivalence (892 outputs, 4,641 registers, 1,728 macro inputs),
+bench 16/16, gate-level simulation, coverage (100% lines and branches)
+and mutants (29 of 30, 19 of 20) pass.
+
+Own checks
+----------
+
+``make own-checks`` on the same database (611 s): every check passed. Scan
+shift (9 chains of 82 to 570 flops), four-state, SLVT 3.2% of 60,740
+cells, hold buffers 2.51% of cell area (2,615), routed utilization 49.3%,
+core clock skew 69.6 / 53.4 / 49.2 ps at SS / TT / FF over 4,583 sinks,
+ECO exposure 0.54% and idle power 13.4% (4.222 of 31.472 mW at TT).
+
+Open
+----
+
+The ECO revision has not been built on this base, and no release runs,
+views or release record of the current RTL exist.

@@ -6,20 +6,20 @@ glaslyn_prf,bench_idle_end_ns,3425
 glaslyn_prf,bench_idle_start_ns,1817
 glaslyn_prf,bench_operands_per_cycle,12
 glaslyn_prf,bench_ops_per_cycle,6
-glaslyn_prf,cell_area_um2,7700.5
+glaslyn_prf,cell_area_um2,7781.67
 glaslyn_prf,core_area_um2,21420.8
 glaslyn_prf,die_area_um2,22290
 glaslyn_prf,die_aspect,2
 glaslyn_prf,excepted_endpoints,316
 glaslyn_prf,exceptions,21
-glaslyn_prf,hold_slack_ns,0.005003
+glaslyn_prf,hold_slack_ns,0.002006
 glaslyn_prf,max_delays_ns,1
 glaslyn_prf,period_ns,1.0713
-glaslyn_prf,power_mw,124.164
-glaslyn_prf,setup_slack_ns,0.005196
-glaslyn_prf,synth_cells,48380
-glaslyn_prf,timed_endpoints,23226
-glaslyn_prf,wire_length_um,541892
+glaslyn_prf,power_mw,124.718
+glaslyn_prf,setup_slack_ns,0.002494
+glaslyn_prf,synth_cells,48040
+glaslyn_prf,timed_endpoints,23232
+glaslyn_prf,wire_length_um,562788
 glaslyn_prf_1067,bench_cycles,3378
 glaslyn_prf_1067,bench_full_end_ns,1580.5
 glaslyn_prf_1067,bench_full_start_ns,173.5

@@ -10,35 +10,31 @@ with an arbiter for the twelve read ports, a bypass network that holds the
 last result of every lane (HELD_STAGES = 1), a written scoreboard, an operand
 predictor and an AHB-Lite control port on its own 400 MHz clock.
 
-![Layout](runs/layout.png)
+![Layout](runs/layout_r35.png)
 
-*Run R14 after the closing round: standard cells (light blue, flops and clock
+*Run R35 after the closing round, on the current RTL: standard cells (light blue, flops and clock
 gates dark blue) in rows of filler, decap and tap cells (grey), the row of
 twelve upright macros (dark grey) with the two copies of each bank facing
 across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: on the current RTL neither revision is signed off.** Commit
-623cd88 mended two faults of the core domain (interface specification,
-sections 3.7 and 4.3): a CMD write could end OKAY one core edge before its
-clear acted, and after a one-cycle core reset CNT_GRANTS counted the ports
-of a dropped op. On that RTL the base revision's tree came out apart after
-routing (R29, R30): its root net went round the macro row (R31,
-runs/R31_clock_session.rst). The tree stage now moves tree buffers out of
-the row, and the closing round opens with a clock session
-(`flow/eco_clock.tcl`). The latest base run, R33 (runs/R32_macro_row_tree.rst,
-runs/R33_three_buffers.rst), ended SIGNOFF FAIL on few items, each in
-signoff/pending with its figure: setup -10.3 ps at SS on one issue input
-into arbiter slot 5, two data pins of one 58 um net at 108.2 and 106.7 ps
-at SS (one at 100.1 ps at TT) against 100 ps, and the record of R14's
-figures. Port skew (38.1 ps against 53.6), clock slew at TT (53.6 ps
-against 60) and hold (+2.7 ps at FF) pass, and every own check passes, core
-clock skew at 69.7 ps at SS against 80. The ECO revision has not been built
-on this RTL. The closing round (`make close`) narrows the routed tree's
-spread and mends early clock cells of failing registers, repairs hold at FF
-and SS, transition and setup on the routed database from its SPEF, routes
-only the nets it changed, and mends the routed result's last misses by Vt
-swaps alone.
+**Status: on the current RTL the base revision is signed off; the ECO
+revision has not been built on it, and the current RTL has no release.**
+Commit 623cd88 mended two faults of the core domain (interface
+specification, sections 3.7 and 4.3): a CMD write could end OKAY one core
+edge before its clear acted, and after a one-cycle core reset CNT_GRANTS
+counted the ports of a dropped op. On that RTL the base revision's tree came
+out apart after routing (R29, R30): its root net went round the macro row
+(R31, runs/R31_clock_session.rst). The tree stage now moves tree buffers
+out of the row (R32), and the closing round (`make close`) opens with a
+clock session (`flow/eco_clock.tcl`) that narrows the routed tree's spread,
+sends critical registers to SLVT and clocks early gates of failing
+registers later (R33, R34), then repairs hold at FF and SS, splits long
+nets and mends transition and setup on the routed database from its SPEF,
+routes only the nets it changed, and mends the routed result's last misses
+by Vt swaps alone (R35). R35's whole sign-off run
+(`signoff run signoff/glaslyn_prf.toml --record`, runs/R35_long_nets_first.rst)
+ended **SIGNOFF PASS**, and every own check passes (`make own-checks`).
 
 On the RTL before 623cd88, the base revision was signed off (SIGNOFF PASS,
 R14, and from a clean checkout in R17 at 0bc6252) and the ECO revision was
@@ -155,15 +151,13 @@ results still describe those two revisions.
 ## Targets
 
 The targets of the statement of work are compared below with the latest
-signed-off or recorded figure of each revision. Except where a cell names
-R29, every figure was measured on the RTL before 623cd88, that of release
-1.0; the current RTL's runs are in their records. Base figures come from R14's third whole
-sign-off run (`signoff run signoff/glaslyn_prf.toml --record`, SIGNOFF PASS;
-its runs/signoff.csv is committed in 440bcb7) on the closing round's final
-database, and from the own checks (`make own-checks`) on the same database.
-R17's `make signoff` from a clean checkout (commit 0bc6252) rebuilt the same
-database and gave the same figures (SIGNOFF PASS, record within 2%, every
-own check passed).
+signed-off or recorded figure of each revision. Base figures come from
+R35's whole sign-off run on the current RTL (`signoff run
+signoff/glaslyn_prf.toml --record`, SIGNOFF PASS; its rows are in
+runs/signoff.csv) on the closing round's final database, and from the own
+checks (`make own-checks`) on the same database; runs/R35_long_nets_first.rst
+holds both. The ECO revision's and the speed grade's figures were measured
+on the RTL before 623cd88, that of release 1.0.
 ECO figures come from R18's whole sign-off run of the ECO revision
 (`signoff run signoff/glaslyn_prf_eco.toml --record`, SIGNOFF OPEN: every
 check passed but electrical, open on its `tool:` row; runs/signoff.csv holds
@@ -181,30 +175,30 @@ skew limit of 46.9 ps (5% of the period) and 2.86 mW per macro.
 
 | Target | Limit | Base revision | Run | ECO revision | 1,067 MHz grade |
 |---|---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R14 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R27 sign-off) |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R35 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R27 sign-off) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
-| Cells at synthesis | about 48,000 | 48,380 | R14 sign-off | same netlist | 49,105 with the arbiter change (R27 sign-off) |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +5.2 ps (res_tag[23] to a bypass hit register) | R14 sign-off | +5.0 ps (R18 sign-off) | +1.87 ps (res_tag[23] to a bypass hit register), no endpoint missing (R27 sign-off; R26 read -1.3 ps) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +14.1 / +9.8 / +5.0 ps | R14 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +12.1 / +9.9 / +5.0 ps with 10 ps uncertainty (R27 sign-off) |
-| Maximum data transition | 100 ps (ECO 85 ps) | 97.8 ps at SS (opd_data[707]), 0 pins over at any corner | R14 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R27 sign-off) |
-| Clock slew at TT | 60 ps | 57.9 ps | R14 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R27 sign-off) |
-| Port register skew | 53.6 ps | 39.1 ps (core_clk, SS) | R14 sign-off | 38.9 ps (R18 sign-off) | 26.5 / 19.3 / 17.4 ps at SS / TT / FF, with the 422 issue registers listed as clocked apart for pin timing (R27 sign-off; R25 read 61.3 ps at SS with them) |
-| Core clock skew, all sinks | 80 ps | 69.5 / 58.6 / 52.0 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (own check) | R14 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | 75.4 / 55.5 / 48.2 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (R27 own check; R25 read 86.6 ps at SS) |
-| Mean `core_clk` insertion delay | reported | 374.9 / 274.6 / 216.5 ps at SS/TT/FF (R12: 423.4 / 311.6 / 246.2) | R14 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R27 sign-off) |
-| SLVT cells | at most 32% | 2.6% of 60,387 cells | R14 | 3.1% of 61,231 cells (R18) | 7.8% of 67,883 cells (R27 own check) |
-| Total power, full-load window | reported | 124.2 mW: 92.7 mW macros, 6.1 mW clock tree (TT) | R14 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R27 sign-off) |
-| Idle standard-cell power | at most 15% of full load | 13.1% (4.05 of 30.89 mW at TT) | R14 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.35 mW at TT) (R27 own check) |
-| Hold buffers | under 8% of cell area | 2.48% (2,545 buffers) | R14 | 2.62% (2,723 buffers, R18) | 4.16% (4,634 buffers) (R27 own check) |
-| Static IR drop per rail | 3% | VDD 2.28%, VSS 2.06% | R14 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R27 sign-off) |
+| Cells at synthesis | about 48,000 | 48,040 | R35 sign-off | 48,380, R14's netlist | 49,105 with the arbiter change (R27 sign-off) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +2.49 ps (iss_src_tag[19] to one_grant_q of arbiter slot 5) | R35 sign-off | +5.0 ps (R18 sign-off) | +1.87 ps (res_tag[23] to a bypass hit register), no endpoint missing (R27 sign-off; R26 read -1.3 ps) |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +6.4 / +6.0 / +2.0 ps | R35 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +12.1 / +9.9 / +5.0 ps with 10 ps uncertainty (R27 sign-off) |
+| Maximum data transition | 100 ps (ECO 85 ps) | 96.8 ps at SS (input1538/A), 0 pins over at any corner | R35 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R27 sign-off) |
+| Clock slew at TT | 60 ps | 53.6 ps | R35 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R27 sign-off) |
+| Port register skew | 53.6 ps | 27.5 ps (core_clk, TT; 27.4 ps at SS) | R35 sign-off | 38.9 ps (R18 sign-off) | 26.5 / 19.3 / 17.4 ps at SS / TT / FF, with the 422 issue registers listed as clocked apart for pin timing (R27 sign-off; R25 read 61.3 ps at SS with them) |
+| Core clock skew, all sinks | 80 ps | 69.6 / 53.4 / 49.2 ps at SS/TT/FF over 4,583 sinks with the 24 macro pins (own check) | R35 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | 75.4 / 55.5 / 48.2 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (R27 own check; R25 read 86.6 ps at SS) |
+| Mean `core_clk` insertion delay | reported | 350.5 / 256.4 / 202.0 ps at SS/TT/FF | R35 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R27 sign-off) |
+| SLVT cells | at most 32% | 3.2% of 60,740 cells | R35 | 3.1% of 61,231 cells (R18) | 7.8% of 67,883 cells (R27 own check) |
+| Total power, full-load window | reported | 124.7 mW: 92.7 mW macros, 6.3 mW clock tree (TT) | R35 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R27 sign-off) |
+| Idle standard-cell power | at most 15% of full load | 13.4% (4.22 of 31.47 mW at TT) | R35 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.35 mW at TT) (R27 own check) |
+| Hold buffers | under 8% of cell area | 2.51% (2,615 buffers) | R35 | 2.62% (2,723 buffers, R18) | 4.16% (4,634 buffers) (R27 own check) |
+| Static IR drop per rail | 3% | VDD 2.05%, VSS 2.11% | R35 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R27 sign-off) |
 | Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
-| Routed utilization | about 48% | 49.5% (sign-off), 48.9% (own check) | R14 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R27) |
-| Detailed routing | no violation | 0 violations, 0 of 62,695 nets open | R14 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,701 nets open (R27 sign-off) |
-| DRC and LVS | clean | clean (DRC on 49 of 242 windows) | R14 sign-off | clean (R18 sign-off) | clean (R27 sign-off) |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,640 registers, 1,728 macro inputs) | R14 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R27 sign-off) |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R14 sign-off | same RTL | 100% and 100% on the patched RTL (R27 sign-off) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on the current RTL (R14: 29 of 30, 20 of 20) | R29 sign-off | same RTL | 29 of 30, 20 of 20 on the patched RTL (R27 sign-off) |
+| Routed utilization | about 48% | 49.8% (sign-off), 49.3% (own check) | R35 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R27) |
+| Detailed routing | no violation | 0 violations, 0 of 63,043 nets open | R35 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,701 nets open (R27 sign-off) |
+| DRC and LVS | clean | clean | R35 sign-off | clean (R18 sign-off) | clean (R27 sign-off) |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,641 registers, 1,728 macro inputs) | R35 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R27 sign-off) |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R35 sign-off | release 1.0's RTL, as R14 (100% and 100%) | 100% and 100% on the patched RTL (R27 sign-off) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R35 sign-off | release 1.0's RTL: 29 of 30, 20 of 20 (R14) | 29 of 30, 20 of 20 on the patched RTL (R27 sign-off) |
 
-Two mutants survive on the current RTL (R29's sign-off run). One inverts
+Two mutants survive on the current RTL (R29's and R35's sign-off runs). One inverts
 the reset value of the clear-counters pulse register, which clears counters
 and lane errors that the same reset has just cleared, so no port can show
 it. The other loads the held command bits into the command register in
@@ -231,7 +225,7 @@ KLayout and Python 3.11. `make model` also needs Debian's `rumur`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage under `build/flow`, each redone when the content of its inputs changes |
 | `make repair` | R13's repair stage, kept for comparison and outside `make all`: hold, transition and setup repair on the routed database (`flow/eco.tcl`), one corner a session, with every signal net routed again on its kept guide, into the variant `base_repaired` |
-| `make close` | the closing round on the routed database, into the variant `base_closed`, which sign-off judges: a clock session first (`flow/eco_clock.tcl`: clock cells to a faster Vt where the routed tree is late or slow, delay buffers ahead of early clock cells of failing registers), then hold at FF and at SS (`flow/eco.tcl`), transition by stronger drivers and a few buffers and setup by Vt swaps (`flow/eco_close.tcl`), all from the routed SPEF, then only the nets of new and changed cells routed again, every other cell and wire kept (`flow/eco_route.tcl`) |
+| `make close` | the closing round on the routed database, into the variant `base_closed`, which sign-off judges: a clock session first (`flow/eco_clock.tcl`: clock cells to a faster Vt where the routed tree is late or slow, critical registers to SLVT, delay buffers ahead of early clock cells of failing registers), then hold at FF and at SS (`flow/eco.tcl`), transition by repeaters on long nets, stronger drivers and a few buffers, and setup by Vt swaps (`flow/eco_close.tcl`), all from the routed SPEF, then only the nets of new and changed cells routed again, every other cell and wire kept (`flow/eco_route.tcl`) |
 | `make timing-report` | each mode at SS and FF, one corner a session with the SPEF read before the SDC, as sign-off times it |
 | `make signoff` | the base and ECO revisions: every stage to GDS, the whole sign-off run and the own checks of the base, then `make signoff-eco` |
 | `make layout-picture` | draws the final GDS to `build/layout.png` (cells, macros, edge pins, M8 and M9 straps) |

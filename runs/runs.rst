@@ -72,4 +72,5 @@ R32   (same) closing round        sign-off      -10.7     -10.7      +1.7       
 R33   three delay buffers a cell  sign-off      -10.3     -10.3      +2.7       0         0       60,732       7,783 (sign-off)
 R34   registers SLVT, nets split  routed        +2.62     0          +2.08      --        0       see record   see record
 R35   long nets split first       sign-off      +2.49     0          +2.0       0         0       60,740       7,782 (sign-off)
+R36   ECO on R35's base           sign-off      +2.05     0          +5.1       --        0       61,515       7,859 (sign-off)
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

@@ -48,18 +48,18 @@ glaslyn_prf_eco,bench_idle_end_ns,3425
 glaslyn_prf_eco,bench_idle_start_ns,1817
 glaslyn_prf_eco,bench_operands_per_cycle,12
 glaslyn_prf_eco,bench_ops_per_cycle,6
-glaslyn_prf_eco,cell_area_um2,7788.27
+glaslyn_prf_eco,cell_area_um2,7858.77
 glaslyn_prf_eco,core_area_um2,21420.8
 glaslyn_prf_eco,die_area_um2,22290
 glaslyn_prf_eco,die_aspect,2
-glaslyn_prf_eco,eco_disturbance_pct,2.01616
+glaslyn_prf_eco,eco_disturbance_pct,1.6698
 glaslyn_prf_eco,excepted_endpoints,316
 glaslyn_prf_eco,exceptions,21
-glaslyn_prf_eco,hold_slack_ns,0.004578
+glaslyn_prf_eco,hold_slack_ns,0.005088
 glaslyn_prf_eco,max_delays_ns,1
 glaslyn_prf_eco,period_ns,1.0713
-glaslyn_prf_eco,power_mw,124.467
-glaslyn_prf_eco,setup_slack_ns,0.005029
-glaslyn_prf_eco,synth_cells,48380
-glaslyn_prf_eco,timed_endpoints,23226
-glaslyn_prf_eco,wire_length_um,544754
+glaslyn_prf_eco,power_mw,124.959
+glaslyn_prf_eco,setup_slack_ns,0.002049
+glaslyn_prf_eco,synth_cells,48040
+glaslyn_prf_eco,timed_endpoints,23232
+glaslyn_prf_eco,wire_length_um,565053

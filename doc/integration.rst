@@ -51,7 +51,8 @@ mean arrival, which the block's Liberty view gives as its clock insertion
 delay. In R14's signed-off run (release 1.0) the mean ``core_clk`` arrival
 was 374.9 ps at SS, 274.6 ps at TT and 216.5 ps at FF; in R35's signed-off
 run of the base revision on the current RTL it was 350.5, 256.4 and
-202.0 ps.
+202.0 ps, and in R36's sign-off run of the ECO revision, whose tree is the
+base's, 352.4, 257.8 and 203.2 ps.
 
 3. Pins and port budgets
 ========================
@@ -83,7 +84,10 @@ SS, TT and FF (worst +5.0 ps at FF, on a scan path inside the block), and
 the worst paths at SS and TT start at ``res_data`` inputs (+14.1 and
 +9.8 ps). In R35's signed-off run on the current RTL hold is met at SS, TT
 and FF with +6.4, +6.0 and +2.0 ps, the worst at FF from ``res_data[0]``
-to a macro's write data.
+to a macro's write data. In R36's sign-off run of the ECO revision, under
+10 ps of hold uncertainty, it is met with +9.3, +7.8 and +5.1 ps, the worst
+at SS and TT from ``iss_src_tag[8]`` and at FF on a scan path inside the
+block.
 
 ==============================  =====  ========  ======  ======
 Ports                           Edge   Clock     Input   Output
@@ -167,7 +171,8 @@ grid drop to the pins plus the block's 3% stays within the SoC's limit. The
 signed-off run of R14 measured 2.28% on VDD and 2.06% on VSS, with the peaks at
 a root clock buffer in a channel of the macro row (clkbuf_1_1_0_core_clk);
 that of R35 on the current RTL measured 2.05% on VDD and 2.11% on VSS, with
-the peaks at clock buffers in the same channel.
+the peaks at clock buffers in the same channel, and that of the ECO revision
+(R36) 2.11% on each rail, with the peaks in the same channel.
 
 Standard-cell power at idle, with clocks running and no traffic, is at most 15%
 of full load. The full-load and idle figures are produced by the sustained
@@ -230,31 +235,32 @@ read on the layout, so that every query and port budget is resolved and the
 files stand without the project's scripts. The ECO revision's SDC files carry
 10 ps of hold uncertainty and a transition limit of 85 ps.
 
-The views of R14's final database (base revision) were written by
-``make views-base`` with three sessions side by side on one thread each, in
-476 s, those of R18's final database (ECO revision) by ``make views-eco
--j 3`` in 249 s, and those of R27's final database (speed grade, variant
-``speed1067_closed4``) by ``make views-speed`` in about 3 minutes. Their sizes are
-listed below. The speed grade's SDC files carry its 937.5 ps period, 10 ps
-of hold uncertainty and 85 ps transition limit.
+The views of release 1.2 (section 13) were written from R35's final
+database (base revision, variant ``base_closed``) by ``make views-base`` in
+184 s and from R36's (ECO revision, variant ``eco``) by ``make views-eco`` in
+212 s, each with three sessions side by side on one thread each. Those of
+R27's final database (speed grade, variant ``speed1067_closed4``) were
+written by ``make views-speed`` in about 3 minutes, on the RTL before
+623cd88. Their sizes are listed below. The speed grade's SDC files carry
+its 937.5 ps period, 10 ps of hold uncertainty and 85 ps transition limit.
 
 ==========================  ============  ============  =====================
-File                        Base (R14)    ECO (R18)     Speed grade (R27)
+File                        Base (R35)    ECO (R36)     Speed grade (R27)
 ==========================  ============  ============  =====================
-``glaslyn_prf.gds``         105.5 MB      106.6 MB      118.2 MB
+``glaslyn_prf.gds``         106.3 MB      107.2 MB      118.2 MB
 ``glaslyn_prf.lef``         268 kB        268 kB        268 kB
 each ``.lib``               1.46 MB       1.46 MB       1.46 MB
-``glaslyn_prf.v``           7.3 MB        7.4 MB        8.0 MB
-each ``.spef``              139.3 MB      140.9 MB      150.3 MB
-``glaslyn_prf_func.sdc``    0.79 MB       0.80 MB       0.79 MB
-``glaslyn_prf_shift.sdc``   0.76 MB       0.78 MB       0.77 MB
+``glaslyn_prf.v``           7.4 MB        7.4 MB        8.0 MB
+each ``.spef``              140.3 MB      141.6 MB      150.3 MB
+``glaslyn_prf_func.sdc``    0.82 MB       0.80 MB       0.79 MB
+``glaslyn_prf_shift.sdc``   0.76 MB       0.76 MB       0.77 MB
 ==========================  ============  ============  =====================
 
-The ECO revision's LEF equals the base's byte for byte, since the ECO keeps
-the outline, the pins and the grid. The speed grade keeps them too, and
-whether its LEF equals the base's byte for byte was not compared, since the
-base's views are not in this build. The speed grade's views come from the
-database that R27 signed off (section 12).
+The ECO revision's LEF equals the base's byte for byte (R37, compared with
+``cmp``), since the ECO keeps the outline, the pins and the grid. The speed
+grade keeps them too; its LEF was not compared with the base's, since its
+views and the base's have not been in one build. The speed grade's views
+come from the database that R27 signed off (section 12).
 
 10. Estimates
 =============
@@ -375,7 +381,16 @@ must restart ``core_clk`` before it relies on a clear, and must not read
 CNT_GRANTS after a core reset shorter than the four fab_clk cycles that
 section 3.7 of the interface specification requires.
 
-No release of the mended RTL has been made. Its base revision is signed off
-(run R35, SIGNOFF PASS), but its ECO revision has not been built on it, and
-no release run or view of the mended RTL exists. The speed grade has no
+Release 1.2 carries the mended RTL (run R37). It is the commit that adds
+R37's record, and its flow inputs are those of fd461cb; release 1.1 was
+never made. Its databases are R35's base revision and R36's ECO revision,
+built in the development build, where ``make`` at fd461cb kept every stage
+as equal in content to its inputs; they were not built from a clean
+checkout. The release runs of sign-off gave SIGNOFF PASS for the base
+revision and SIGNOFF FAIL for the ECO revision, whose one failing item is
+again two pins of the frozen clock tree at SS held to the 85 ps data
+transition limit (89.4 and 87.8 ps): the ECO revision is not signed off. Its
+data pins are all within 85 ps at SS, TT and FF (the project's own data
+transition check), and its clock-pin slew at TT is 53.3 ps against 60 ps.
+The views of both revisions are those of section 9. The speed grade has no
 release (section 12).

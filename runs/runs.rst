@@ -73,4 +73,6 @@ R33   three delay buffers a cell  sign-off      -10.3     -10.3      +2.7       
 R34   registers SLVT, nets split  routed        +2.62     0          +2.08      --        0       see record   see record
 R35   long nets split first       sign-off      +2.49     0          +2.0       0         0       60,740       7,782 (sign-off)
 R36   ECO on R35's base           sign-off      +2.05     0          +5.1       --        0       61,515       7,859 (sign-off)
+R37   release 1.2, base (R35)     sign-off      +2.49     0          +2.0       --        0       60,740       7,782 (sign-off)
+R37   (same) ECO revision (R36)   sign-off      +2.05     0          +5.1       --        0       61,515       7,859 (sign-off)
 ====  ==========================  ============  ========  =========  =========  ========  ======  ===========  =================

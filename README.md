@@ -18,9 +18,9 @@ twelve upright macros (dark grey) with the two copies of each bank facing
 across a channel, the signal pins on the four edges (red), and the M8 (orange)
 and M9 (green) supply straps. Drawn by `make layout-picture`.*
 
-**Status: on the current RTL the base revision is signed off; the ECO
-revision has not been built on it, and the current RTL has no release.**
-Commit 623cd88 mended two faults of the core domain (interface
+**Status: release 1.2 (below) delivers the current RTL with its base
+revision signed off and its ECO revision not signed off, on one `tool:`
+item.** Commit 623cd88 mended two faults of the core domain (interface
 specification, sections 3.7 and 4.3): a CMD write could end OKAY one core
 edge before its clear acted, and after a one-cycle core reset CNT_GRANTS
 counted the ports of a dropped op. On that RTL the base revision's tree came
@@ -34,33 +34,52 @@ nets and mends transition and setup on the routed database from its SPEF,
 routes only the nets it changed, and mends the routed result's last misses
 by Vt swaps alone (R35). R35's whole sign-off run
 (`signoff run signoff/glaslyn_prf.toml --record`, runs/R35_long_nets_first.rst)
-ended **SIGNOFF PASS**, and every own check passes (`make own-checks`).
+and its release run (R37) ended **SIGNOFF PASS**, and every own check
+passes (`make own-checks`).
 
-On the RTL before 623cd88, the base revision was signed off (SIGNOFF PASS,
-R14, and from a clean checkout in R17 at 0bc6252) and the ECO revision was
-not (SIGNOFF OPEN, R18, on one `tool:` item); release 1.0 below is that
-state.
-
-The ECO revision of release 1.0 (runs/R15_eco_revision.rst,
-runs/R18_eco_split.rst) is routed clean: the ECO round on a copy of R14's final database, then the
-base's closing round on the ECO round's routed database, which in R18 also
-put a repeater halfway along each long net whose routed wire kept a data pin
-over 85 ps. R18's whole sign-off run of the ECO revision ended **SIGNOFF
-OPEN**, so the ECO revision is not signed off: 28 checks passed (slack in
-both modes at every corner, setup +5.0 ps at SS, hold +4.6 ps at FF under
-10 ps of uncertainty; clocks, IR drop, routing, DRC, LVS, equivalence, the
-frozen tree, macros and flops, and the disturbance goal at 2.0%), and the
-electrical check failed only on two pins of the frozen clock tree at SS
-(clkbuf_leaf_37/38_core_clk/A, 87.0 and 86.1 ps against 85 ps), which no
-ECO may touch. That item stands in signoff/pending as a `tool:` row: the
+The ECO revision (`make eco`, R36, runs/R36_eco_on_r35.rst) is the ECO
+round on a copy of R35's final database, then the base's closing round on
+the ECO round's routed database under the ECO's rules. It is routed clean
+and touches 1.63% of the instances. Its whole sign-off run
+(`signoff run signoff/glaslyn_prf_eco.toml --record`) ended **SIGNOFF
+OPEN**, so it is not signed off: 28 checks passed (slack in both modes at
+every corner, setup +2.05 ps at SS, hold +9.3 / +7.8 / +5.1 ps at
+SS / TT / FF under 10 ps of uncertainty; clocks, IR drop, routing, DRC,
+LVS, equivalence, the frozen tree, logic and pins, and the disturbance goal
+at 1.67%), and the electrical check failed only on two pins of the frozen
+clock tree at SS (clkbuf_leaf_53/52_core_clk/A, 89.4 and 87.8 ps against
+85 ps), as they are in the signed-off base, whose limit is 100 ps. No ECO
+may touch them. That item stands in signoff/pending as a `tool:` row: the
 change order limits data transition, but `signoff` judges transition only
 against the SDC's design-wide limit, and OpenSTA gives a clock's
 `-clock_path` limit only to ideal clock pins, so a propagated tree's pins
-take the data limit; an SDC that set the data limit alone failed sign-off's
-sdc check. The own check `data_transition` (`make data-transition`, with
-the clock network's pins set apart) stands in for the data pins: none over
-85 ps at SS, TT or FF on R18's database. Figures name their run, and records
-are in `runs/`.
+take the data limit. An SDC that set 100 ps on the design with 85 ps on
+data paths failed sign-off's sdc check, and one that kept 85 ps on the
+design with 100 ps on clock paths passed it while the electrical check
+still judged the two pins at 85 ps (R36). The own check `data_transition`
+(`make data-transition`, with the clock network's pins set apart) stands in
+for the data pins: none over 85 ps at SS, TT or FF on R36's database.
+Figures name their run, and records are in `runs/`.
+
+## Release 1.2
+
+A release is identified by its commit, since a git tag does not reach the
+repository where it lands. Release 1.2 is the commit that adds its record
+(runs/R37_release_1_2.rst) and the R36 and R37 rows of runs/runs.rst; its flow
+inputs are those of fd461cb. Release 1.1 was the name given to the speed
+grade's build from a clean checkout (R28), which did not end, so there is no
+release 1.1. `signoff run --release` (signoff 1.6d) on the development
+build, whose every stage `make` kept at fd461cb as equal in content to its
+inputs (R36):
+
+| Revision | Configuration | Database | Release run | Verdict |
+|---|---|---|---|---|
+| base | `signoff/glaslyn_prf.toml` | R35, variant `base_closed` | R37, 29 checks passed | **SIGNOFF PASS**: signed off |
+| ECO | `signoff/glaslyn_prf_eco.toml` | R36, variant `eco` | R37, 29 checks passed, electrical failed | **SIGNOFF FAIL: not signed off**. Its one failing item, two pins of the frozen clock tree at SS held to the 85 ps data limit (89.4, 87.8 ps), stands in signoff/pending as a `tool:` row; the own check `data_transition` finds no data pin over 85 ps |
+
+Both revisions' views (`make views-base`, `make views-eco`) were written
+from the same databases (integration notes, section 9). Release 1.2 was
+not built from a clean checkout; release 1.0 was (R17).
 
 ## Release 1.0
 
@@ -82,7 +101,7 @@ is not signed off, on the open item above. Both revisions' views
 two core-domain faults that 623cd88 mended: a CMD write that ends OKAY may
 not have cleared yet if `core_clk` stops right after the acknowledge, and
 after a one-cycle core reset CNT_GRANTS may count the ports of an op issued
-at the reset's first edge. No release of the mended RTL has been made.
+at the reset's first edge. Release 1.2 carries the mended RTL.
 
 ## Speed grade at 1,067 MHz (deferred)
 
@@ -145,8 +164,8 @@ margin on nets that are all critical at SS; R27 took the room on the
 capturing side instead, the macro copy's clock 10 ps later at SS (plan,
 section 10.11). The
 base and ECO stage keys are unchanged by the grade (`scripts/stage_keys.sh`
-gives the same ten keys on def6516 and on 9d9dcce), so R17's
-results still describe those two revisions.
+gives the same ten keys on def6516 and on 9d9dcce), so the grade's work
+left release 1.0's two revisions as R17 built them.
 
 ## Targets
 
@@ -156,13 +175,13 @@ R35's whole sign-off run on the current RTL (`signoff run
 signoff/glaslyn_prf.toml --record`, SIGNOFF PASS; its rows are in
 runs/signoff.csv) on the closing round's final database, and from the own
 checks (`make own-checks`) on the same database; runs/R35_long_nets_first.rst
-holds both. The ECO revision's and the speed grade's figures were measured
-on the RTL before 623cd88, that of release 1.0.
-ECO figures come from R18's whole sign-off run of the ECO revision
-(`signoff run signoff/glaslyn_prf_eco.toml --record`, SIGNOFF OPEN: every
-check passed but electrical, open on its `tool:` row; runs/signoff.csv holds
-its figures) on the closing round's database of commit 0bc6252's scripts,
-and from the ECO's own checks (`make own-checks-eco` by its parts) there.
+holds both. ECO figures come from R36's whole sign-off run of the ECO
+revision on the current RTL (`signoff run signoff/glaslyn_prf_eco.toml
+--record`, SIGNOFF OPEN: every check passed but electrical, open on its
+`tool:` row; runs/signoff.csv holds its figures) on the variant `eco` built
+on R35's closed base, and from the ECO's own checks (`make own-checks-eco`)
+there; runs/R36_eco_on_r35.rst holds both. The speed grade's figures were
+measured on the RTL before 623cd88, that of release 1.0.
 
 The speed grade's column comes from R27's whole sign-off run
 (`signoff run signoff/glaslyn_prf_1067.toml --record`, SIGNOFF PASS; its rows
@@ -175,30 +194,30 @@ skew limit of 46.9 ps (5% of the period) and 2.86 mW per macro.
 
 | Target | Limit | Base revision | Run | ECO revision | 1,067 MHz grade |
 |---|---|---|---|---|---|
-| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R35 sign-off | 6, 12 (R18 sign-off) | 6, 12 (R27 sign-off) |
+| Throughput, conflict-free workload | 6 ops, 12 operands per cycle | 6, 12 | R35 sign-off | 6, 12 (R36 sign-off) | 6, 12 (R27 sign-off) |
 | Issue to operand latency | at most 5 cycles | 3 cycles | interface specification 3.1, testbench | same RTL | same interface, arbiter proven equivalent (R20) |
-| Cells at synthesis | about 48,000 | 48,040 | R35 sign-off | 48,380, R14's netlist | 49,105 with the arbiter change (R27 sign-off) |
-| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +2.49 ps (iss_src_tag[19] to one_grant_q of arbiter slot 5) | R35 sign-off | +5.0 ps (R18 sign-off) | +1.87 ps (res_tag[23] to a bypass hit register), no endpoint missing (R27 sign-off; R26 read -1.3 ps) |
-| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +6.4 / +6.0 / +2.0 ps | R35 sign-off | +8.4 / +7.3 / +4.6 ps with 10 ps uncertainty (R18 sign-off) | +12.1 / +9.9 / +5.0 ps with 10 ps uncertainty (R27 sign-off) |
-| Maximum data transition | 100 ps (ECO 85 ps) | 96.8 ps at SS (input1538/A), 0 pins over at any corner | R35 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R18 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (87.0, 86.1 ps), a `tool:` row in signoff/pending (R18 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R27 sign-off) |
-| Clock slew at TT | 60 ps | 53.6 ps | R35 sign-off | 58.3 ps (R18 sign-off) | 46.5 ps (R27 sign-off) |
-| Port register skew | 53.6 ps | 27.5 ps (core_clk, TT; 27.4 ps at SS) | R35 sign-off | 38.9 ps (R18 sign-off) | 26.5 / 19.3 / 17.4 ps at SS / TT / FF, with the 422 issue registers listed as clocked apart for pin timing (R27 sign-off; R25 read 61.3 ps at SS with them) |
-| Core clock skew, all sinks | 80 ps | 69.6 / 53.4 / 49.2 ps at SS/TT/FF over 4,583 sinks with the 24 macro pins (own check) | R35 | 68.5 / 57.6 / 51.1 ps, tree frozen, from the ECO's own sign-off extraction (R18 own check) | 75.4 / 55.5 / 48.2 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (R27 own check; R25 read 86.6 ps at SS) |
-| Mean `core_clk` insertion delay | reported | 350.5 / 256.4 / 202.0 ps at SS/TT/FF | R35 sign-off | 375.3 / 275.0 / 216.9 ps (R18 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R27 sign-off) |
-| SLVT cells | at most 32% | 3.2% of 60,740 cells | R35 | 3.1% of 61,231 cells (R18) | 7.8% of 67,883 cells (R27 own check) |
-| Total power, full-load window | reported | 124.7 mW: 92.7 mW macros, 6.3 mW clock tree (TT) | R35 sign-off | 124.5 mW (R18 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R27 sign-off) |
-| Idle standard-cell power | at most 15% of full load | 13.4% (4.22 of 31.47 mW at TT) | R35 | 13.0% (4.06 of 31.16 mW, R18) | 14.6% (5.75 of 39.35 mW at TT) (R27 own check) |
-| Hold buffers | under 8% of cell area | 2.51% (2,615 buffers) | R35 | 2.62% (2,723 buffers, R18) | 4.16% (4,634 buffers) (R27 own check) |
-| Static IR drop per rail | 3% | VDD 2.05%, VSS 2.11% | R35 sign-off | VDD 2.28%, VSS 2.06% (R18 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R27 sign-off) |
-| Instances changed by the ECO | at most 4% | not applicable | | 1.99% (844 added, 376 resized; own check), 2.02% (sign-off goal) (R18) | not applicable |
-| Routed utilization | about 48% | 49.8% (sign-off), 49.3% (own check) | R35 | 49.3% (own check) (R18) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R27) |
-| Detailed routing | no violation | 0 violations, 0 of 63,043 nets open | R35 sign-off | 0 violations, 0 of 63,539 nets open (R18 sign-off) | 0 violations, 0 of 69,701 nets open (R27 sign-off) |
-| DRC and LVS | clean | clean | R35 sign-off | clean (R18 sign-off) | clean (R27 sign-off) |
-| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,641 registers, 1,728 macro inputs) | R35 sign-off | proved (R18 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R27 sign-off) |
-| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R35 sign-off | release 1.0's RTL, as R14 (100% and 100%) | 100% and 100% on the patched RTL (R27 sign-off) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R35 sign-off | release 1.0's RTL: 29 of 30, 20 of 20 (R14) | 29 of 30, 20 of 20 on the patched RTL (R27 sign-off) |
+| Cells at synthesis | about 48,000 | 48,040 | R35 sign-off | 48,040 (R36 sign-off) | 49,105 with the arbiter change (R27 sign-off) |
+| Setup WNS at SS, 32 ps uncertainty | 0 ps or better | +2.49 ps (iss_src_tag[19] to one_grant_q of arbiter slot 5) | R35 sign-off | +2.05 ps, same path (R36 sign-off) | +1.87 ps (res_tag[23] to a bypass hit register), no endpoint missing (R27 sign-off; R26 read -1.3 ps) |
+| Hold at SS, TT and FF | 0 ps or better, 5 ps uncertainty (ECO 10 ps) | +6.4 / +6.0 / +2.0 ps | R35 sign-off | +9.3 / +7.8 / +5.1 ps with 10 ps uncertainty (R36 sign-off) | +12.1 / +9.9 / +5.0 ps with 10 ps uncertainty (R27 sign-off) |
+| Maximum data transition | 100 ps (ECO 85 ps) | 96.8 ps at SS (input1538/A), 0 pins over at any corner | R35 sign-off | data pins: 0 over 85 ps at SS, TT and FF (R36 own check `data_transition`); sign-off's electrical check **open**: 2 pins of the frozen clock tree at SS (89.4, 87.8 ps), a `tool:` row in signoff/pending (R36 sign-off) | 0 pins over 85 ps at SS, TT and FF, the clock network's pins included (R27 sign-off) |
+| Clock slew at TT | 60 ps | 53.6 ps | R35 sign-off | 53.3 ps (R36 sign-off) | 46.5 ps (R27 sign-off) |
+| Port register skew | 53.6 ps | 27.5 ps (core_clk, TT; 27.4 ps at SS) | R35 sign-off | 27.5 ps (core_clk, TT; 27.7 ps at SS) (R36 sign-off) | 26.5 / 19.3 / 17.4 ps at SS / TT / FF, with the 422 issue registers listed as clocked apart for pin timing (R27 sign-off; R25 read 61.3 ps at SS with them) |
+| Core clock skew, all sinks | 80 ps | 69.6 / 53.4 / 49.2 ps at SS/TT/FF over 4,583 sinks with the 24 macro pins (own check) | R35 | 70.3 / 53.9 / 49.3 ps over 4,583 sinks, tree frozen, from the ECO's own sign-off extraction (R36 own check) | 75.4 / 55.5 / 48.2 ps at SS/TT/FF over 4,582 sinks with the 24 macro pins (R27 own check; R25 read 86.6 ps at SS) |
+| Mean `core_clk` insertion delay | reported | 350.5 / 256.4 / 202.0 ps at SS/TT/FF | R35 sign-off | 352.4 / 257.8 / 203.2 ps (R36 sign-off) | 296.2 / 224.9 / 184.5 ps at SS/TT/FF (R27 sign-off) |
+| SLVT cells | at most 32% | 3.2% of 60,740 cells | R35 | 3.5% of 61,515 cells (R36) | 7.8% of 67,883 cells (R27 own check) |
+| Total power, full-load window | reported | 124.7 mW: 92.7 mW macros, 6.3 mW clock tree (TT) | R35 sign-off | 125.0 mW (R36 sign-off) | 145.8 mW: 105.8 mW macros, 8.1 mW clock tree (TT) (R27 sign-off) |
+| Idle standard-cell power | at most 15% of full load | 13.4% (4.22 of 31.47 mW at TT) | R35 | 13.3% (4.23 of 31.68 mW, R36) | 14.6% (5.75 of 39.35 mW at TT) (R27 own check) |
+| Hold buffers | under 8% of cell area | 2.51% (2,615 buffers) | R35 | 2.66% (2,798 buffers, R36) | 4.16% (4,634 buffers) (R27 own check) |
+| Static IR drop per rail | 3% | VDD 2.05%, VSS 2.11% | R35 sign-off | VDD 2.11%, VSS 2.11% (R36 sign-off) | VDD 2.53%, VSS 2.42% with 2.86 mW per macro (R27 sign-off) |
+| Instances changed by the ECO | at most 4% | not applicable | | 1.63% (775 added, 229 resized; own check), 1.67% (sign-off goal) (R36) | not applicable |
+| Routed utilization | about 48% | 49.8% (sign-off), 49.3% (own check) | R35 | 49.6% (own check) (R36) | 52.9% (sign-off); **52.3% in the own check, over its 46 to 50% window** (R27) |
+| Detailed routing | no violation | 0 violations, 0 of 63,043 nets open | R35 sign-off | 0 violations, 0 of 63,818 nets open (R36 sign-off) | 0 violations, 0 of 69,701 nets open (R27 sign-off) |
+| DRC and LVS | clean | clean | R35 sign-off | clean (R36 sign-off) | clean (R27 sign-off) |
+| Equivalence with the synthesised netlist and the RTL | proved | proved (892 outputs, 4,641 registers, 1,728 macro inputs) | R35 sign-off | proved (R36 sign-off) | proved (892 outputs, 4,640 registers, 1,728 macro inputs) (R27 sign-off) |
+| Coverage of lines and branches | 90% | 100% and 100% (6 gated points excluded with reasons) | R35 sign-off | 100% and 100% (R36 sign-off) | 100% and 100% on the patched RTL (R27 sign-off) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R35 sign-off | 29 of 30, 19 of 20 (R36 sign-off) | 29 of 30, 20 of 20 on the patched RTL (R27 sign-off) |
 
-Two mutants survive on the current RTL (R29's and R35's sign-off runs). One inverts
+Two mutants survive on the current RTL (R29's, R35's and R36's sign-off runs). One inverts
 the reset value of the clear-counters pulse register, which clears counters
 and lane errors that the same reset has just cleared, so no port can show
 it. The other loads the held command bits into the command register in

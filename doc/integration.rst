@@ -381,9 +381,9 @@ must restart ``core_clk`` before it relies on a clear, and must not read
 CNT_GRANTS after a core reset shorter than the four fab_clk cycles that
 section 3.7 of the interface specification requires.
 
-Release 1.2 carries the mended RTL (run R37). It is the commit that adds
-R37's record, and its flow inputs are those of fd461cb; release 1.1 was
-never made. Its databases are R35's base revision and R36's ECO revision,
+Release 1.2 is commit c4e2c70 of the repository and carries the mended
+RTL (run R37). Its flow inputs are those of fd461cb; release 1.1 was never
+made. Its databases are R35's base revision and R36's ECO revision,
 built in the development build, where ``make`` at fd461cb kept every stage
 as equal in content to its inputs; they were not built from a clean
 checkout. The release runs of sign-off gave SIGNOFF PASS for the base

@@ -110,6 +110,18 @@ clkbuf_leaf_52_core_clk/A at 87.8 ps at SS with sign-off's SS extraction
 release run's SS SPEF). The change order freezes the clock tree, so no ECO
 may change their drivers.
 
+Both pins are loads of one tree net, clknet_3_5__leaf_core_clk (read with
+``report_net`` in the same session): its driver, clkbuf_3_5__f_core_clk
+(BUFx24, RVT) at (151, 35) um, drives eight leaf buffers and the tree
+builder's dummy load clkload2 (CKINVDCx12, 7.2 fF, beside the driver), 37.9
+to 44.8 fF in all with 19.9 fF of wire. The two slow leaf buffers are the
+two farthest, at (170, 4) and (174, 7) um, about 31 um down the die from the
+driver; the other six read 83.6 ps and less. A cure would belong to the
+base's tree (a faster Vt for the driver, the dummy load taken off, or a
+buffer towards the two far leaves), which the base's limit of 100 ps does
+not ask for, and which would need the base closed and signed off again; it
+has not been tried.
+
 The ``tool:`` row was tried again on this database: a copy of the
 configuration whose mode SDCs keep 85 ps on the design and add
 ``set_max_transition -clock_path 100`` on every clock (``signoff run ...

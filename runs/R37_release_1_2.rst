@@ -2,8 +2,8 @@
 R37: release runs and views of the current RTL (release 1.2)
 =================================================================
 
-R37 makes release 1.2, the first release of the RTL that commit 623cd88
-mended: the release runs of sign-off on both revisions and their views.
+R37 makes release 1.2 (commit c4e2c70), the first release of the RTL that
+commit 623cd88 mended: the release runs of sign-off on both revisions and their views.
 Nothing was built for it: it judges R35's closed base (variant
 base_closed) and R36's ECO revision (variant eco) in the development build.
 

@@ -64,9 +64,8 @@ Figures name their run, and records are in `runs/`.
 ## Release 1.2
 
 A release is identified by its commit, since a git tag does not reach the
-repository where it lands. Release 1.2 is the commit that adds its record
-(runs/R37_release_1_2.rst) and the R36 and R37 rows of runs/runs.rst; its flow
-inputs are those of fd461cb. Release 1.1 was the name given to the speed
+repository where it lands. Release 1.2 is commit c4e2c70, which adds its record
+(runs/R37_release_1_2.rst); its flow inputs are those of fd461cb. Release 1.1 was the name given to the speed
 grade's build from a clean checkout (R28), which did not end, so there is no
 release 1.1. `signoff run --release` (signoff 1.6d) on the development
 build, whose every stage `make` kept at fd461cb as equal in content to its

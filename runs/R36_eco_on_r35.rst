@@ -117,10 +117,16 @@ builder's dummy load clkload2 (CKINVDCx12, 7.2 fF, beside the driver), 37.9
 to 44.8 fF in all with 19.9 fF of wire. The two slow leaf buffers are the
 two farthest, at (170, 4) and (174, 7) um, about 31 um down the die from the
 driver; the other six read 83.6 ps and less. A cure would belong to the
-base's tree (a faster Vt for the driver, the dummy load taken off, or a
-buffer towards the two far leaves), which the base's limit of 100 ps does
-not ask for, and which would need the base closed and signed off again; it
-has not been tried.
+base's tree, which the base's limit of 100 ps does not ask for, and would
+need the base closed and signed off again. In a session of OpenSTA on R35's
+final database with sign-off's SS SPEF and the func SDC (no change
+written), the driver in SLVT took the two pins to 82.5 and 80.8 ps but
+clocked the eight leaf subtrees 18.8 ps earlier, and the session's worst
+setup slack fell by 9.7 ps; in LVT they read 84.9 and 83.2 ps, 11.8 ps
+earlier, for 3.5 ps of setup. Either would have to come before the base's
+closing round repairs hold and setup, so neither was taken further here;
+taking the dummy load off or a buffer towards the two far leaves was not
+tried.
 
 The ``tool:`` row was tried again on this database: a copy of the
 configuration whose mode SDCs keep 85 ps on the design and add

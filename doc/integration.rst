@@ -385,7 +385,9 @@ Release 1.2 is commit c4e2c70 of the repository and carries the mended
 RTL (run R37). Its flow inputs are those of fd461cb; release 1.1 was never
 made. Its databases are R35's base revision and R36's ECO revision,
 built in the development build, where ``make`` at fd461cb kept every stage
-as equal in content to its inputs; they were not built from a clean
+as equal in content to its inputs. A clean checkout built through the
+final stage gave the same databases up to the closing round, byte for byte;
+the closing round and the ECO revision were not built from a clean
 checkout. The release runs of sign-off gave SIGNOFF PASS for the base
 revision and SIGNOFF FAIL for the ECO revision, whose one failing item is
 again two pins of the frozen clock tree at SS held to the 85 ps data

@@ -20,8 +20,21 @@ stage's key, the closing round's included, equal to the content of its
 inputs and kept them, so R35's databases are those that the scripts of
 fd461cb make from its files; R36 then made the ECO revision with the same
 scripts. The release commit changes run records, documents,
-runs/signoff.csv and signoff/pending only. A build of this RTL from a clean
-checkout has not been run; release 1.0's (R17) was.
+runs/signoff.csv and signoff/pending only.
+
+Clean checkout, up to the closing round. After the release runs, a clone
+of c2b50c4, whose flow inputs are those of fd461cb, built the base from an
+empty build folder with ``make final FLOW_THREADS=14`` (6,674 s: synthesis
+125 s, floorplan 96 s, placement 950 s, tree 1,004 s, routing 4,182 s, final
+317 s, beside CI for its first 20 minutes). Its synthesised netlist and its
+floorplan, placement, tree, routed and final databases (1_2_yosys.v,
+2_floorplan.odb, 3_place.odb, 4_cts.odb, 5_route.odb, 6_final.odb, with
+6_final.v and 6_final.sdc) equal the development build's base variant byte
+for byte (sha256). Its final GDS has the same length and, by KLayout's
+LayoutDiff, the same content, with 1,518 bytes of the file differing. The
+closing round, which makes the signed-off database (base_closed), and the
+ECO revision were not run in the clean checkout, so neither released
+database has been made from a clean checkout; release 1.0's were (R17).
 
 Release runs
 ------------
@@ -78,5 +91,6 @@ Open
 ----
 
 - The ECO revision's electrical check, on its ``tool:`` row.
-- No build of this RTL from a clean checkout.
+- The closing round and the ECO revision have not been built from a clean
+  checkout of this RTL; the stages before them have, with equal results.
 - The speed grade has no release and has not been built on this RTL.

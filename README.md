@@ -77,8 +77,12 @@ inputs (R36):
 | ECO | `signoff/glaslyn_prf_eco.toml` | R36, variant `eco` | R37, 29 checks passed, electrical failed | **SIGNOFF FAIL: not signed off**. Its one failing item, two pins of the frozen clock tree at SS held to the 85 ps data limit (89.4, 87.8 ps), stands in signoff/pending as a `tool:` row; the own check `data_transition` finds no data pin over 85 ps |
 
 Both revisions' views (`make views-base`, `make views-eco`) were written
-from the same databases (integration notes, section 9). Release 1.2 was
-not built from a clean checkout; release 1.0 was (R17).
+from the same databases (integration notes, section 9). A clean checkout
+of the release's flow inputs, built through `make final`, gave every base
+database up to the closing round equal byte for byte to the development
+build's (R37); the closing round and the ECO revision were not built there,
+so the two released databases have not been made from a clean checkout, as
+release 1.0's were (R17).
 
 ## Release 1.0
 

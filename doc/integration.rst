@@ -386,8 +386,8 @@ RTL (run R37). Its flow inputs are those of fd461cb; release 1.1 was never
 made. Its databases are R35's base revision and R36's ECO revision,
 built in the development build, where ``make`` at fd461cb kept every stage
 as equal in content to its inputs. A clean checkout built through the
-final stage gave the same databases up to the closing round, byte for byte;
-the closing round and the ECO revision were not built from a clean
+closing round gave the base revision's databases byte for byte, the
+signed-off one included; the ECO revision was not built from a clean
 checkout. The release runs of sign-off gave SIGNOFF PASS for the base
 revision and SIGNOFF FAIL for the ECO revision, whose one failing item is
 again two pins of the frozen clock tree at SS held to the 85 ps data

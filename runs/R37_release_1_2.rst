@@ -22,19 +22,21 @@ fd461cb make from its files; R36 then made the ECO revision with the same
 scripts. The release commit changes run records, documents,
 runs/signoff.csv and signoff/pending only.
 
-Clean checkout, up to the closing round. After the release runs, a clone
-of c2b50c4, whose flow inputs are those of fd461cb, built the base from an
-empty build folder with ``make final FLOW_THREADS=14`` (6,674 s: synthesis
-125 s, floorplan 96 s, placement 950 s, tree 1,004 s, routing 4,182 s, final
-317 s, beside CI for its first 20 minutes). Its synthesised netlist and its
-floorplan, placement, tree, routed and final databases (1_2_yosys.v,
-2_floorplan.odb, 3_place.odb, 4_cts.odb, 5_route.odb, 6_final.odb, with
-6_final.v and 6_final.sdc) equal the development build's base variant byte
-for byte (sha256). Its final GDS has the same length and, by KLayout's
-LayoutDiff, the same content, with 1,518 bytes of the file differing. The
-closing round, which makes the signed-off database (base_closed), and the
-ECO revision were not run in the clean checkout, so neither released
-database has been made from a clean checkout; release 1.0's were (R17).
+Clean checkout. After the release runs, a clone of c2b50c4, whose flow
+inputs are those of fd461cb, built the base from an empty build folder
+with ``make final FLOW_THREADS=14`` (6,674 s: synthesis 125 s, floorplan
+96 s, placement 950 s, tree 1,004 s, routing 4,182 s, final 317 s, beside
+CI for its first 20 minutes) and then ``make close FLOW_THREADS=14``
+(3,633 s, beside CI for its first 18 minutes). Its synthesised netlist, its
+floorplan, placement, tree, routed and final databases, every session
+database of the closing round that was compared (clock, both hold
+sessions, setup) and the closing round's final database, netlist and SDC
+equal the development build's byte for byte (sha256); the final database
+is c8f8c32984af32c6..., the one that the base's release run judged. Its
+two GDS files (final and closed) have the same length as the development
+build's and, by KLayout's LayoutDiff, the same content, with 1,518 and
+1,536 bytes of the files differing. The ECO revision was not built in the
+clean checkout.
 
 Release runs
 ------------
@@ -91,6 +93,6 @@ Open
 ----
 
 - The ECO revision's electrical check, on its ``tool:`` row.
-- The closing round and the ECO revision have not been built from a clean
-  checkout of this RTL; the stages before them have, with equal results.
+- The ECO revision has not been built from a clean checkout of this RTL;
+  the base revision has, with equal databases.
 - The speed grade has no release and has not been built on this RTL.

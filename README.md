@@ -78,11 +78,9 @@ inputs (R36):
 
 Both revisions' views (`make views-base`, `make views-eco`) were written
 from the same databases (integration notes, section 9). A clean checkout
-of the release's flow inputs, built through `make final`, gave every base
-database up to the closing round equal byte for byte to the development
-build's (R37); the closing round and the ECO revision were not built there,
-so the two released databases have not been made from a clean checkout, as
-release 1.0's were (R17).
+of the release's flow inputs, built by `make final` and `make close`, gave
+the signed-off base database byte for byte, and every base database before
+it (R37); the ECO revision was not built there.
 
 ## Release 1.0
 
